@@ -1,0 +1,726 @@
+==============================
+Awash-TNR block specification
+==============================
+
+Awash-TNR is the motion-compensated temporal noise reducer of the dashcam SoC, together with the
+manager of the reference frames that it reads and writes. Four camera streams arrive interleaved
+block by block. Each 16x16 block is blended with the motion-compensated output of the previous frame
+of the same stream, and the result goes to the encoder and back to memory as the next reference.
+
+The block is one flat ASAP7 design clocked by core_clk at 1.0 GHz, with about 50,000 placed
+instances and 14 SRAM macros. The top module is ``tnr_top`` and the sign-off level is ``tnr``. What
+is visible at the ports and registers is specified in the interface specification. This document
+covers how the block is built and why its sizes are what they are.
+
+Data flow
+=========
+
+A block is 16x16 luma, 8x8 Cb and 8x8 Cr, 384 samples in 96 beats of 4 samples. For each block a
+descriptor arrives on the motion-vector port ahead of the pixels. It carries the stream, a frame
+start flag and a quarter-sample vector. The block follows this path:
+
+* ``prefetch`` maps the vector to the 2x2 luma and 2x2 chroma tiles that the block reads, looks each
+  tile up once in the tag macros, pins it and hands misses to the fetch engine.
+* ``fetch_engine`` issues one AXI4 read burst per missed tile once the tile's granule is valid and the
+  stream's token bucket allows it. The R beats go to the fill buffer of ``tile_cache``.
+* When all tiles of a block are filled, prefetch issues the block's ticket (tiles with their set and
+  way) to the blend pipeline.
+* ``pixel_in`` takes the beats, ``ref_reader`` reads the reference rows from the data macros,
+  ``blend_lane`` interpolates and filters, and ``sad_group`` forms the 4x4 SAD and looks up the weight.
+* ``write_back`` packs the output into a luma tile burst and a chroma half-tile burst, issues them on
+  AW and W, and reports granule completion to ring control. ``pixel_out`` sends the same beats to the
+  encoder.
+* ``ring_control`` holds the registers, the per-stream frame and slot state, the block position and
+  the four validity macros.
+
+Units and regions
+-----------------
+
+Apart from the always-on units, each unit sits behind one of four regional clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Module
+     - Region
+     - Contents
+   * - ``prefetch``
+     - FC
+     - Descriptor queue (8 blocks), window tiles, one lookup per tile in block order, pin
+       counts, ticket queue (8 blocks)
+   * - ``tile_cache``
+     - FC
+     - 2 ways x 64 sets of 16x16 tiles, tags, LRU, pins, lookup pipeline, fill buffer, frame-start drop
+   * - ``fetch_engine``
+     - FC
+     - 16 miss entries (ARID = entry), per-stream token buckets, validity check, AR issue, R to fill
+   * - ``axi_bridge``
+     - fab
+     - Asynchronous FIFOs for AR, R, AW, W and B, and the fab_clk side of the AXI4 port
+   * - ``pixel_in``
+     - BL
+     - Skid buffer and beat sequencing
+   * - ``ref_reader``
+     - BL
+     - Up to four bank words a cycle, extraction of the 2 x 5 reference samples, edge clamping
+   * - ``blend_lane`` (x4)
+     - BL
+     - Quarter-sample bilinear interpolation and the recursive filter
+   * - ``sad_group`` (x1)
+     - BL
+     - 4x4 SAD and the 64-entry weight lookup
+   * - ``write_back``
+     - WB
+     - Band packing, AW and W bursts, 16-entry write table, granule completion
+   * - ``pixel_out``
+     - WB
+     - Output skid buffer
+   * - ``ring_control``
+     - RC
+     - Register file, frame ring, block position, validity clear, check and set
+   * - ``clock_control``
+     - always on
+     - Region enable flops and wake logic
+
+Kit cells and macros are reached only through the wrappers ``sram_256x128``, ``sram_64x28``,
+``clock_gate``, ``clock_mux``, ``sync_bit``, ``reset_sync`` and ``async_fifo``.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Macros
+     - Kit cell
+     - Use
+   * - 8
+     - fakeram_256x128
+     - Tile data, way 0 and way 1 of banks 0 to 3
+   * - 2
+     - fakeram7_64x28
+     - Tags, one per way, 64 sets
+   * - 4
+     - fakeram_256x128
+     - Validity, one per stream, 64 words for each of the four ring slots
+
+Tile data banks
+---------------
+
+A tile row is 16 samples, one 128-bit word. Row r of a tile in tile column tx is stored in bank
+(r + 2tx) mod 4, at word set x 4 + (r >> 2) of the macro for the tile's way. Each macro therefore
+holds four rows of each of its 64 sets.
+
+A beat needs reference rows y and y + 1 and five samples from column x onward, so it touches at most
+two tile columns and two tile rows. The four words it needs are rows r and r + 1 (modulo 16, the lower
+one possibly in the next tile row) of tile columns tx and tx + 1. Their banks are r + 2tx, r + 1 + 2tx,
+r + 2tx + 2 and r + 3 + 2tx, modulo 4. These are four consecutive values, so they are always four
+different banks. The step from row 15 to row 0 of the next tile row keeps the rule because 16 is a
+multiple of 4. One cycle therefore reads the whole 2-row by 2-tile window, one macro in each bank.
+
+The block carries the way of each of its tiles, so a beat enables only that way's macro in each bank.
+At most four of the eight data macros are read in a cycle, and the other four are free for fills.
+
+Tags and lookup
+---------------
+
+Each tile is looked up once, in the prefetch pipeline. The tag read, the two-way compare and the way
+select finish in the cycle of the tag macro read, and only the registered result (set, way, hit)
+leaves that cycle. The result is pinned with the block until the blend pipeline releases it. Valid
+bits, LRU and pin counts are flops, so a reset clears them at once.
+
+The stored tag holds the stream, ring slot, plane and the tile position bits that the set index does
+not imply, which fits in the 28-bit word. The set index mixes stream, plane and the low tile bits so
+that the eight tiles of one block fall in eight different sets, and so do the same positions in the
+four streams. A block therefore does not need both ways of one set.
+
+Lookups, allocation and pinning run strictly in descriptor order. Only the AXI reads of misses are
+reordered (by validity, token bucket and age). A lookup that finds both ways of its set pinned waits.
+The pins belong to earlier blocks, which drain through the blend pipeline without it, so the wait
+always ends.
+
+The tag macros see about 12 accesses a block (8 lookups and 3.5 fills), at most one a cycle each,
+against 128 cycles a block.
+
+Fill buffer
+-----------
+
+Fill beats wait in a buffer of at least 8 beats. A beat is written into its macro in a cycle in which
+that macro is not read. No macro is read and written in one cycle. When the buffer is full, the read
+stage gives up one cycle (``fill_urgent``) so that a fill can drain.
+
+Each pair of data macros (two ways of one bank) shares its write data bus and muxes its read word in
+the channel between them. The two addresses stay separate, so one way can be read while the other is
+filled. About 280 nets leave each channel.
+
+Validity memories
+-----------------
+
+Each stream has one validity macro. Slot k uses words 64k to 64k + 63, one bit per 32x32 granule. A
+set is a 128-bit read-modify-write with a bypass, so that a second set to the same word in flight
+includes the first. A pair of validity macros makes one access a cycle.
+
+Tile and frame-ring layout
+==========================
+
+A tile is one 256-byte AXI burst of 16 beats, one beat per tile row. Luma tiles hold 16x16
+samples. Chroma tiles hold 8 columns of interleaved Cb and Cr over 16 chroma rows, so a chroma tile
+covers the same 16 luma columns as a luma tile and two block rows. Write-back stores a block as one
+luma tile and one chroma half tile (8 rows). A 3840x2160 frame has 240 x 135 luma tiles and
+240 x 68 chroma tiles.
+
+Each stream has a ring of four slots. Frame n writes slot n mod 4 and reads slot (n - 1) mod 4.
+Slots are spaced by a power-of-two stride, with the luma plane at the start of the slot and the
+chroma plane half a stride above it. The default stride of 16 MiB holds a 3840x2160 luma plane
+(8,294,400 bytes) below the 8 MiB chroma offset. The addresses are given in the interface
+specification.
+
+At a frame start ring control clears the 64 validity words of the new write slot and the cache drops
+all lines tagged with that stream and slot. Those lines hold frame n - 4, which nobody reads again.
+
+Validity and granules
+=====================
+
+A granule is a 32x32 luma area with its chroma, which is 2x2 luma tiles and the two chroma tiles
+that cover the same area. At 3840x2160 there are 120 x 68 = 8,160 granules, which fit in 64
+words of 128 bits.
+
+The fetch engine issues a read only when the tile's granule bit is set, so a tile can be read as
+soon as its frame has written it. Writes retire in AW order through the 16-entry write table, and a
+granule bit is set when the last block of the granule retires with both of its write responses. The
+last block is found from the geometry registers, so granules cut by the frame edge complete too. For
+2160 lines, granule row 67 holds one luma tile row and half a chroma tile row, and its bits are set
+by block row 134.
+
+No write-back snoop
+-------------------
+
+The architecture plan had write-back snoop the cache for each tile it writes. We do not build it.
+A line of slot k can only be filled after the fetch engine has seen its granule bit, which is set
+only after that granule's write responses, so no line can hold data older than the write. Lines of
+the previous occupant of the slot are dropped at its frame start.
+
+Minimum frame size
+------------------
+
+The frame-start drop and validity clear of slot k are safe only when no block of frame n - 3 still
+pins a line of slot k and no write of frame n - 4 is still outstanding. We bound what the block can
+hold:
+
+* between descriptor acceptance and tile release, at most 20 blocks in prefetch (descriptor queue,
+  lookup and ticket queue), plus 2 in the blend pipeline
+* between release and write response, 1 block in the packer and 8 blocks in the write table (two
+  bursts each)
+
+A block of frame n - 3 can still be pinned at the frame start of frame n only if it and all of
+frames n - 2 and n - 1 fit in the first 22 blocks, which needs 2WH + 1 <= 22. A write of frame n - 4
+can still be outstanding only if its block and three whole frames fit in all 31 blocks, which needs
+3WH + 1 <= 31. Both can happen only for W x H of 10 blocks or less. We require W x H >= 12, which
+the 64x48 test geometry just meets, and prefetch must hold no more than 20 blocks. The prefetch
+queues as built hold 8 descriptors and 8 tickets.
+
+Pipeline, throughput and latency
+================================
+
+With all reference tiles resident, one beat enters and one leaves each cycle, which is 4 samples a
+cycle. Each blend lane takes one sample a cycle, so four lanes match the port. Lanes beyond four
+would idle half the time and raise no throughput, so we build ``LANES = 4``. The first synthesis
+counts the cells at 4 and at 8 for the record, and if the placed count at 4 is far from 50,000, the
+planned size is corrected rather than padded.
+
+Latency
+-------
+
+A resident sample must leave at most 40 cycles after it enters. The stage budget is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Stage
+     - Cycles
+   * - Input skid buffer
+     - 1
+   * - Reference read and extraction
+     - 3
+   * - Interpolation
+     - 2
+   * - SAD over the four rows of the sub-block
+     - 4
+   * - Weight lookup
+     - 1
+   * - Filter
+     - 2
+   * - Output
+     - 2
+   * - Total
+     - 15
+
+The measured figure comes from the bench (``resident_latency_cycles``, printed by each run).
+
+Throughput
+----------
+
+The target is 3.0 samples a cycle sustained. A block gets 96 beat cycles plus at most 32 cycles for
+fills, tag work and stalls, so 384 samples in 128 cycles give 3.0. Fills do not add cycles as
+long as the buffer drains into the four idle macros, because beat reads occupy only one way per
+bank.
+
+At 3.0 samples a cycle a block takes 128 ns, which is 102.4 fab_clk cycles. With the workload's
+vectors a block needs 3.5 new tiles on average. Its luma window always spans two tile rows, so each
+step along the block row needs two new luma tiles. Its chroma window spans two chroma tile rows in
+even block rows and one in odd block rows, which adds 1.5 chroma tiles on average.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - AXI channel
+     - Beats a block
+     - Share of 102.4 cycles
+   * - R (3.5 tiles x 16 beats)
+     - 56
+     - 55%
+   * - W (one tile and a half tile)
+     - 24
+     - 23%
+
+With divergent vectors a block can need 8 new tiles, 128 R beats, which is more than the 102.4
+fab cycles available. Such runs are slower by design and are checked for function only.
+
+Tiles in flight and prefetch distance
+-------------------------------------
+
+At 250 ns of memory latency and 3.5 tiles per 128 ns, about 250 x 3.5 / 128 = 6.8 tiles are in
+flight, well under the 16 miss entries.
+
+A block's ticket is issued only when all its tiles are filled. The last of its tiles arrives about
+250 ns after its read issues plus 56 beats x 1.25 ns = 70 ns of R transfer, so 320 ns after lookup.
+That is 2.5 block times, so the prefetcher must look up 3 blocks ahead of the block entering the
+lanes. Three blocks of 3.5 new tiles need about 11 miss entries, which leaves room under the 16. The
+descriptor and ticket queues of 8 blocks each cover this distance with room for bursts of misses.
+
+Misses stall the pipeline only by dropping ``pix_in_ready``. Nothing in the lanes waits for memory.
+
+Regions and clock gating
+========================
+
+A region stops when none of its work remains and wakes the cycle after ``clock_control`` registers
+its enable. Each enable is one flop followed by at most three gates. Each ready output of a region
+is the AND of its flop and the region's run signal, so a stopped region accepts nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Region
+     - Enable
+     - Reason for each term
+   * - FC
+     - fc_busy, mv_valid, R FIFO not empty, bl_busy
+     - BL sends ``tk_release`` pulses while it works, so FC must run with BL
+   * - BL
+     - bl_busy, pix_in_valid
+     -
+   * - WB
+     - wb_busy, bl_busy, B FIFO not empty
+     - WB must run while BL can still send output beats
+   * - RC
+     - rc_busy, synchronized reg_req, fc_busy, wb_busy
+     - FC sends validity checks and WB sends validity sets
+
+All enables are forced to 1 while the core reset is asserted and in test mode, so the synchronous
+resets reach all flops. A unit's busy signal is high whenever it holds work, queued data, an
+outstanding request or an unfinished handshake, and a sender stays busy while a pulse it waits for
+can still arrive.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Clock
+     - Period
+     - Domain
+   * - core_clk
+     - 1.0 ns
+     - Datapath, cache, ring control, pixel ports
+   * - fab_clk
+     - 1.25 ns
+     - AXI4 port and the fab side of the bridge, asynchronous
+   * - reg_clk
+     - 10 ns
+     - Register-port handshake, asynchronous
+   * - scan_clk
+     - 10 ns
+     - Scan shift only
+
+Core clock tree
+---------------
+
+core_clk, fab_clk and reg_clk each pass a ``clock_mux`` beside the clock pins, which selects
+scan_clk in test mode. The core_clk trunk runs north on M7 with a non-default rule through the gap
+between the R and AW pins to a hub at about 0.35 of the core height (about 60 um from the south
+edge). The hub holds the four regional ``clock_gate`` cells in one cluster, so their inputs are
+matched by construction. Each gate drives a buffered arm to its region, where CTS builds the leaf
+tree. A fifth, ungated arm serves the always-on flops.
+
+The insertion budget at SS with derates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 25
+
+   * - Stage
+     - Budget (ps)
+     - Measured
+   * - Clock mux
+     - 55
+     - from the CTS run
+   * - Trunk
+     - 40
+     - from the CTS run
+   * - Regional gate
+     - 55
+     - from the CTS run
+   * - Arm
+     - 80
+     - from the CTS run
+   * - Leaf tree
+     - 90
+     - from the CTS run
+   * - Total against 350
+     - 320
+     - from the CTS run
+
+This leaves 30 ps under the 350 ps limit. The mux, gates, trunk and arm buffers are SLVT. All
+core_clk sinks must lie within 80 ps of each other, and the four gate inputs within 20 ps.
+
+Macro clock pins sit at the top of the LEF. The macros stand MX or R180 so that these pins face
+south, towards the hub.
+
+Enable flops and their timing
+-----------------------------
+
+The enable flops in ``clock_control`` are clocked from the always-on arm, balanced with the leaves.
+Clocking them at the hub would give them about 95 ps of insertion against about 320 ps for the
+other sinks, which breaks the 80 ps skew target.
+
+The enable is therefore launched late and captured early. It leaves its flop at the leaf latency
+(up to 350 ps) and must meet the setup of the gate, whose clock input sees the edge after the mux
+and trunk (95 ps). For one cycle of 1000 ps with 30 ps of uncertainty, the enable path has::
+
+    1000 + 95 - 350 - 30 - t_setup = 715 - t_setup ps
+
+for the flop's clock-to-output, at most three gates and the wire to the hub. t_setup is the ICG's
+Liberty clock-gating setup. Hold is met with margin because the launch is later than the capture.
+STA checks this path as the gate's clock-gating check, with no exception. The ready outputs that are
+ANDed with a run signal take the run signal from the same flops.
+
+fab_clk and reg_clk
+-------------------
+
+fab_clk enters mid-south and feeds the AXI bridge at the AXI pins. The bridge's bulk sits behind one
+fab_clk gate that is open while any channel FIFO is non-empty or a burst is outstanding. The pointer
+synchronizers are ungated. reg_clk feeds only the register-port handshake, which is always on.
+
+Crossings
+---------
+
+The AXI channels cross through ``async_fifo`` (Gray pointers, two-flop synchronizers). The register
+port uses a four-phase request and acknowledge, and its held address and data are qualified by the
+synchronized request. Each crossing has ``set_max_delay -ignore_clock_latency`` of 1.0 ns and its
+hold check cut. These are the only timing exceptions, and each exists because the two ends are
+asynchronous.
+
+Resets
+======
+
+Each of core_rst_n, fab_rst_n and reg_rst_n is asserted asynchronously and released through a
+separate ``reset_sync``. All other flops take a synchronous reset from the synchronizer output. Each
+handshake output is the AND of its flop and the asynchronously asserted reset of its domain, so no
+port takes or offers a transfer from the moment its reset asserts. The core internal reset is held
+until the fab side reports that no burst is outstanding, so no AXI ID is reused while an old
+response can arrive.
+
+What each reset does alone, and the minimum length of each reset with its derivation, are given in
+the interface specification.
+
+Scan
+====
+
+Every functional flop is a scan flop with synchronous reset. Only the reset synchronizers are not,
+and test_mode bypasses them. There are eight chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0 to 5
+     - core_clk
+     - balanced, from the scan insertion run
+   * - 6
+     - fab_clk
+     - from the scan insertion run
+   * - 7
+     - reg_clk
+     - from the scan insertion run
+
+No chain crosses a clock or ends on the first stage of a synchronizer. Each clock gate (the four
+regions and the fab gate) has its test enable on scan_en, so it passes the clock in shift. In shift
+mode scan_clk reaches all three domains through the clock muxes. ``scan_out`` is tied low in the RTL
+and driven by the chains in the netlist.
+
+Floorplan
+=========
+
+Core size
+---------
+
+The core is a 1.5:1 rectangle with its long side south. Its area at 52% utilization is::
+
+    A_core = (A_macro + A_cell) / 0.52
+
+with A_macro = 12 x 16.72 x 84.0 + 2 x 14.63 x 6.0 = 16,853.8 + 175.6 = 17,030 um2. The cell area
+comes from the first synthesis run. With the planning estimate of 6,300 um2, A_core = 44,865 um2,
+which gives a width of sqrt(1.5 x A_core) = 259.4 um and a height of 173.0 um.
+
+Macro row
+---------
+
+The twelve 256x128 macros stand in one row along the north edge, in six facing pairs. In each pair
+the west macro stands R180 and the east one MX, so their pins face the channel between them and
+their clock pins face south. No macro is turned by 90 degrees. The pairs are, west to east,
+V0 and V1, V2 and V3, then the two ways of data banks 0, 1, 2 and 3.
+
+Pairs stand back to back 1 um apart, and the outer macros lie flush with the core edges. For a
+channel width c the row is::
+
+    W_row = 6 x (2 x 16.72 + c) + 5 x 1.0 = 205.64 + 6c um
+
+which is 259.64 um at c = 9 and 247.64 um at c = 7.
+
+* A 9 um channel has about 433 usable vertical tracks for about 280 nets. At 7 um it still has about
+  337, so 7 um is the narrowest channel we accept.
+* The core width is the larger of the 52% outline and the row. A narrower outline first narrows the
+  channels to c = (W_core - 205.64) / 6, and only below 247.64 um does the row widen the core.
+* With the planning estimate, c = (259.4 - 205.64) / 6 = 8.96 um. The first synthesis run fixes the
+  figure, and global route judges the channel mouths.
+
+The row is 84 um deep, which leaves about 89 um below it for the standard cells and the two tag
+macros.
+
+Placement
+---------
+
+* The validity pairs are at the west end of the row, above ring control and the register file, next
+  to the register port on the west edge.
+* The tile data pairs are in the centre and east, over the blend lanes. Read data goes south to the
+  lanes and on to write-back and the pixel output at the south-east.
+* The two tag macros (14.63 x 6.0 um) sit below the data banks beside the cache control.
+* R data enters at the middle of the south edge and runs north to the fill buffer.
+* The clock hub is at the centre, about 60 um above the south edge.
+* The four regions are placement guides, not fences.
+
+Pins
+----
+
+All wide buses are on the south edge in the memory fabric bridge's order, west to east, bits
+ascending. The clock pins are in the middle, between R and AW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Group (west to east)
+     - Pins
+     - Contents
+   * - pix_in
+     - 34
+     - pix_in_data, pix_in_valid, pix_in_ready
+   * - mv
+     - 34
+     - mv_data, mv_valid, mv_ready
+   * - AR
+     - 67
+     - axi_ar*
+   * - R
+     - 137
+     - axi_r*
+   * - clocks
+     - 4
+     - core_clk, fab_clk, reg_clk, scan_clk
+   * - AW
+     - 67
+     - axi_aw*
+   * - W
+     - 147
+     - axi_w*
+   * - B
+     - 8
+     - axi_b*
+   * - pix_out
+     - 34
+     - pix_out_data, pix_out_valid, pix_out_ready
+
+The west half holds 272 signal pins and the east half 256, within 20 of each other, so the clock
+pins stand at the middle of the edge. The 532 pins share about 259 um, about 0.49 um of edge per pin.
+The west edge holds, north to south, the register port (79 pins), then core_rst_n, fab_rst_n,
+reg_rst_n, test_mode, scan_en, scan_in and scan_out.
+
+Power grid
+==========
+
+* Standard-cell rails on M1 and M2.
+* M5 straps over the macros, joining their M4 power pins.
+* A mesh on M8 and M9, fed at bump sites on a 50 um pitch that alternate VDD and VSS. Each site is
+  taken as the strap points under a 16 um pad.
+* Signal routing uses M1 to M7, so M8 and M9 carry power only.
+
+IR budget
+---------
+
+Static IR drop must stay within 3% on each rail. The IR check runs at the typical corner, so the
+budget is 21 mV of 0.7 V. We share it out as 7 mV in the M8 and M9 mesh, 7 mV in the M5 straps and
+via stacks, and 7 mV in the rails and macro pins.
+
+* With all macros active, the macros draw 12 x 3 mW + 2 x 1 mW = 38 mW, 54 mA at 0.7 V.
+* The twelve large macros put 36 mW into the 259 x 84 um row, 1.65 uW/um2.
+* A VDD site serves 2 x 50 x 50 = 5,000 um2, so in the macro row it carries 8.3 mW, 11.8 mA. The
+  mesh from a site to the edge of its area must stay under 7 mV / 11.8 mA = 0.6 ohm.
+* One macro draws 3 mW, 4.3 mA, so its straps and vias from M8 to its pins must stay under
+  7 mV / 4.3 mA = 1.6 ohm.
+* The logic's power density comes from the first power run. If it exceeds the macro row's, the
+  per-site current above is recomputed from it.
+
+The fakeram Liberty charges 1.345 pJ a clock edge, 2.69 mW a clocked macro at 1 GHz. Sign-off adds
+0.31 mW to each 256x128 to make 3 mW. The 64x28 already counts more than 1 mW and gets nothing added.
+
+Timing budgets by interface
+===========================
+
+Timing is signed off at SS 0.63 V 100 C and at FF, with 5% OCV, in the func and shift modes. Every
+port flop sits at its pin. Port drivers are BUFx4_ASAP7_75t_R and loads are 10 fF. In the table, L is
+the clock insertion of the port flop, which the propagated clock adds to an output path and to the
+capture of an input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 16 42
+
+   * - Path
+     - Clock
+     - External
+     - Left inside the block (setup)
+   * - pix_in_data, mv_data, valids in
+     - core_clk
+     - 450 ps
+     - 1000 - 450 - 30 = 520 ps plus L
+   * - pix_in_ready, mv_ready out
+     - core_clk
+     - 450 ps
+     - L + path <= 520 ps
+   * - pix_out_data, pix_out_valid out
+     - core_clk
+     - 500 ps
+     - L + path <= 470 ps
+   * - pix_out_ready in
+     - core_clk
+     - 500 ps
+     - 470 ps plus L
+   * - AXI4 inputs
+     - fab_clk
+     - 550 ps
+     - 1250 - 550 - 35 = 665 ps plus L
+   * - AXI4 outputs
+     - fab_clk
+     - 600 ps
+     - L + path <= 615 ps
+   * - reg_ack out
+     - reg_clk
+     - 4.5 ns
+     - 10 - 4.5 - 0.3 = 5.2 ns
+   * - reg_req, reg_we, reg_addr, reg_wdata in, reg_rdata out
+     - crossing
+     - 4.5 ns
+     - 1.0 ns between pin and core flop
+   * - scan_in, scan_out
+     - scan_clk
+     - 3.0 ns
+     - 10 - 3.0 - 0.3 = 6.7 ns
+   * - SRAM read to flop
+     - core_clk
+     -
+     - 1000 - 240 - 30 = 730 ps less the flop setup
+   * - Flop to SRAM input
+     - core_clk
+     -
+     - 1000 - 50 - 30 = 920 ps
+
+Notes on the table:
+
+* The SRAM clock-to-output is 218 ps, and we add 10% because the macro has only a typical view, so
+  240 ps. The tag compare and way select, and the data way mux in the channel, must fit in the
+  remaining 730 ps.
+* The register-port data is held stable while reg_req is high and is used only after reg_req has
+  passed a two-flop synchronizer (at least one core_clk period). Its budget is therefore counted from
+  the pin, 1.0 ns inside the block after the 4.5 ns outside. reg_rdata is held while reg_ack is high
+  and reg_ack takes two reg_clk periods to cross, so it gets the same 1.0 ns.
+* The inputs have a minimum external delay of 0, so an input path must be at least as long as L plus
+  the 10 ps hold uncertainty at FF. This is the largest group of hold buffers in the design (about
+  210 inputs). The count comes from the first placement's hold repair, and the buffers must still
+  leave the setup budget above at SS.
+* Setup uncertainty is 30 ps on core_clk, 35 ps on fab_clk and 300 ps on reg_clk and scan_clk. Hold
+  uncertainty is 10 ps.
+
+Verification
+============
+
+* ``model/tnr_model.py`` is the bit-exact reference model of the function, the tile layout, the ring
+  slots, the granules and the beat order. Its known-answer checks are in ``model/test_tnr_model.py``.
+* The self-checking testbench is written from the interface specification by someone other than the
+  RTL's author. Its runs are workload, smoke_ring, resident_4x, divergent, backpressure, axi_error,
+  core_reset, fab_reset, reg_reset, wake and resets_random. The design review lists which finding
+  each run covers.
+* The workload run is 40,000 core cycles of four streams at 3840x2160. Each stream pans with a
+  different global motion, with global vertical vectors of 21 to 26 samples so that each block reads
+  two tile rows away from the frame edge, plus local vectors within 4 samples. The bench memory answers reads
+  after 100 to 200 fab cycles and interleaves IDs. The run ends with all streams paused for the idle
+  power window.
+* The bench prints ``FIGURE samples_per_cycle X`` (the workload run, output samples over core cycles
+  of the whole window) and ``FIGURE resident_latency_cycles N`` (each run).
+* The cache, fetch, validity and ring protocol is model-checked in Murphi under ``make model``, with a
+  message model and a cycle-by-cycle pipeline model.
+
+Figures still to be measured
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Comes from
+   * - Cell area, instance count at LANES 4 and 8, core size, channel width
+     - the first synthesis run
+   * - SLVT share (at most 35%)
+     - the first synthesis run, then the final netlist
+   * - Insertion per stage, skew, spread of the gate inputs
+     - the CTS run
+   * - Hold buffers on the inputs
+     - the first placement's hold repair
+   * - Channel mouth overflow
+     - global route
+   * - Full-load and idle power, IR drop per rail
+     - the power run on the workload activity
+   * - Scan chain lengths
+     - the scan insertion run
+   * - samples_per_cycle, resident_latency_cycles
+     - the workload run and all bench runs
