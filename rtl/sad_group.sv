@@ -1,0 +1,184 @@
+// Sub-block SAD, weight lookup and output sequencing for a group of four blend lanes.
+module sad_group #(
+  parameter int GROUP = 0,
+  parameter int HOLD = 12
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [447:0] cfg_weight,
+
+  // LANE PIPELINE
+  input  logic         in_valid,
+  input  logic [31:0]  abs_diff,
+  output logic         hold_push,
+  output logic [3:0]   hold_write_addr,
+  output logic [3:0]   hold_read_addr,
+  output logic         hold_pop,
+  output logic         filter_advance,
+  output logic [6:0]   filter_weight,
+  input  logic [31:0]  lane_out,
+
+  // GROUP ORDER
+  input  logic         token_in,
+  output logic         token_out,
+  input  logic         chain_valid,
+  input  logic [31:0]  chain_data,
+
+  // OUTPUT BEATS
+  output logic         ob_valid,
+  output logic [31:0]  ob_data,
+  output logic [6:0]   ob_beat,
+  input  logic         ob_ready,
+  input  logic         final_valid,   // ob_valid after the last group
+  output logic         block_done
+);
+
+  // INTERPOLATION DELAY
+  logic i1_valid;
+  logic i2_valid;
+  logic s1_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      i1_valid <= 1'b0;
+      i2_valid <= 1'b0;
+      s1_valid <= 1'b0;
+    end else begin
+      i1_valid <= in_valid;
+      i2_valid <= i1_valid;
+      s1_valid <= i2_valid;
+    end
+  end
+
+  // HOLD WRITE
+  assign hold_push = i2_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_write_addr <= '0;
+    end else if (hold_push) begin
+      hold_write_addr <= hold_write_addr == 4'(HOLD - 1) ? 4'd0 : hold_write_addr + 4'd1;
+    end
+  end
+
+  // SAD ACCUMULATION
+  logic [9:0]  row_sum;
+  logic [1:0]  sad_row;
+  logic [11:0] sad;
+  logic        sad_valid;
+
+  assign row_sum = 10'(abs_diff[7:0]) + 10'(abs_diff[15:8]) + 10'(abs_diff[23:16]) + 10'(abs_diff[31:24]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sad_row <= '0;
+      sad <= '0;
+      sad_valid <= 1'b0;
+    end else begin
+      sad_valid <= s1_valid && sad_row == 2'd3;
+      if (s1_valid) begin
+        sad_row <= sad_row + 2'd1;
+        sad <= (sad_row == 2'd0 ? 12'd0 : sad) + 12'(row_sum);
+      end
+    end
+  end
+
+  // WEIGHT LOOKUP
+  logic [5:0] weight_index;
+  logic [6:0] weight_queue [4];
+  logic [1:0] weight_tail;
+  logic [1:0] weight_head;
+  logic [2:0] weight_count;
+  logic       weight_done;
+
+  assign weight_index = sad[11:10] != 2'b00 ? 6'd63 : sad[9:4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      weight_queue <= '{default: '0};
+      weight_tail <= '0;
+    end else if (sad_valid) begin
+      weight_queue[weight_tail] <= cfg_weight[7*weight_index +: 7];
+      weight_tail <= weight_tail + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      weight_count <= '0;
+    end else if (sad_valid && !weight_done) begin
+      weight_count <= weight_count + 3'd1;
+    end else if (weight_done && !sad_valid) begin
+      weight_count <= weight_count - 3'd1;
+    end
+  end
+
+  // HOLD READ
+  // Groups pop whole sub-blocks in turn, passing a token, so the merged output keeps the input order.
+  logic       has_token;
+  logic [1:0] pop_row;
+
+  assign filter_advance = !final_valid || ob_ready;
+  assign hold_pop = filter_advance && has_token && weight_count != 3'd0;
+  assign weight_done = hold_pop && pop_row == 2'd3;
+  assign token_out = weight_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      has_token <= GROUP == 0;
+    end else begin
+      has_token <= (has_token && !token_out) || token_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_read_addr <= '0;
+      pop_row <= '0;
+      weight_head <= '0;
+    end else if (hold_pop) begin
+      hold_read_addr <= hold_read_addr == 4'(HOLD - 1) ? 4'd0 : hold_read_addr + 4'd1;
+      pop_row <= pop_row + 2'd1;
+      if (weight_done) begin
+        weight_head <= weight_head + 2'd1;
+      end
+    end
+  end
+
+  // FILTER STAGES
+  logic f0_valid;
+  logic f1_valid;
+  logic f2_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      f0_valid <= 1'b0;
+      f1_valid <= 1'b0;
+      f2_valid <= 1'b0;
+      filter_weight <= '0;
+    end else if (filter_advance) begin
+      f0_valid <= hold_pop;
+      f1_valid <= f0_valid;
+      f2_valid <= f1_valid;
+      filter_weight <= weight_queue[weight_head];
+    end
+  end
+
+  // OUTPUT MERGE
+  assign ob_valid = f2_valid || chain_valid;
+  assign ob_data = chain_valid ? chain_data : lane_out;
+
+  logic fire;
+
+  assign fire = final_valid && ob_ready;
+  assign block_done = fire && ob_beat == 7'd95;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ob_beat <= '0;
+    end else if (fire) begin
+      ob_beat <= ob_beat == 7'd95 ? 7'd0 : ob_beat + 7'd1;
+    end
+  end
+
+endmodule
