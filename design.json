@@ -75,7 +75,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=smoke_ring",
+      "+test=resident_4x",
+      "+test=divergent",
+      "+test=backpressure",
+      "+test=axi_error",
+      "+test=core_reset",
+      "+test=fab_reset",
+      "+test=reg_reset",
+      "+test=wake",
+      "+test=resets_random"
     ]
   },
   "spec": "doc/spec.rst",

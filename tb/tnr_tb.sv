@@ -1,0 +1,2054 @@
+`timescale 1ns/1ps
+module tnr_tb;
+  import tnr_bench_pkg::*;
+
+  // REGISTER MAP
+  localparam int ADDR_ID = 'h000;
+  localparam int ADDR_STATUS = 'h004;
+  localparam int ADDR_GEOMETRY = 'h008;
+  localparam int ADDR_VALID_CMD = 'h00C;
+  localparam int ADDR_WEIGHT = 'h100;
+  localparam bit [31:0] ID_VALUE = 32'h544E_5231;
+
+  // VECTOR MODES
+  localparam int MV_ZERO = 0;
+  localparam int MV_FIXED = 1;
+  localparam int MV_GLOBAL = 2;
+  localparam int MV_RANDOM = 3;
+  localparam int MV_DIVERGENT = 4;
+
+  localparam longint TOKEN_CAP = 16383;
+  localparam longint TOKEN_SLACK = 8 * 4096;   // bursts that can sit in the read address FIFO
+  localparam int REG_TIMEOUT = 400;            // reg_clk cycles
+  localparam int FAB_GRACE = 3;                // core cycles
+
+  // CLOCKS AND RESETS
+  logic core_clk = 0;
+  logic fab_clk = 0;
+  logic reg_clk = 0;
+  logic scan_clk = 0;
+  logic core_rst_n = 1;
+  logic fab_rst_n = 1;
+  logic reg_rst_n = 1;
+
+  // TEST
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  // PIXEL INPUT
+  logic [31:0] pix_in_data = '0;
+  logic pix_in_valid = 0;
+  logic pix_in_ready;
+
+  // MOTION VECTORS
+  logic [31:0] mv_data = '0;
+  logic mv_valid = 0;
+  logic mv_ready;
+
+  // AXI4 READ
+  logic [3:0] axi_arid;
+  logic [39:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic axi_arlock;
+  logic [3:0] axi_arcache;
+  logic [2:0] axi_arprot;
+  logic axi_arvalid;
+  logic axi_arready = 0;
+  logic [3:0] axi_rid = '0;
+  logic [127:0] axi_rdata = '0;
+  logic [1:0] axi_rresp = '0;
+  logic axi_rlast = 0;
+  logic axi_rvalid;
+  logic axi_rready;
+
+  // AXI4 WRITE
+  logic [3:0] axi_awid;
+  logic [39:0] axi_awaddr;
+  logic [7:0] axi_awlen;
+  logic [2:0] axi_awsize;
+  logic [1:0] axi_awburst;
+  logic axi_awlock;
+  logic [3:0] axi_awcache;
+  logic [2:0] axi_awprot;
+  logic axi_awvalid;
+  logic axi_awready = 0;
+  logic [127:0] axi_wdata;
+  logic [15:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_wvalid;
+  logic axi_wready = 0;
+  logic [3:0] axi_bid = '0;
+  logic [1:0] axi_bresp = '0;
+  logic axi_bvalid;
+  logic axi_bready;
+
+  // PIXEL OUTPUT
+  logic [31:0] pix_out_data;
+  logic pix_out_valid;
+  logic pix_out_ready = 0;
+
+  // REGISTER PORT
+  logic reg_req = 0;
+  logic reg_we = 0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  // The memory drops its valids as soon as the fabric reset asserts, as an AXI4 slave must.
+  logic rvalid_q = 0;
+  logic bvalid_q = 0;
+  assign axi_rvalid = rvalid_q && fab_rst_n;
+  assign axi_bvalid = bvalid_q && fab_rst_n;
+
+  tnr_top dut (.*);
+
+  // BENCH STATE
+  string test_name = "";
+  real core_period = 1.0;
+  bench_random rng;
+  bench_memory memory;
+  longint core_cycle = 0;
+  longint fab_cycle = 0;
+  longint reg_cycle = 0;
+  int error_count = 0;
+  int mismatch_blocks = 0;
+  int next_block_id = 0;
+  int blocks_done = 0;
+  longint last_progress_cycle = 0;
+
+  // port behaviour, set by each run
+  int out_ready_pct = 100;
+  int mv_gap_pct = 0;
+  int pix_gap_pct = 0;
+  int arready_pct = 100;
+  int awready_pct = 100;
+  int wready_pct = 100;
+  int rgap_pct = 0;
+  int bgap_pct = 0;
+  int read_latency_min = 100;
+  int read_latency_max = 200;
+  int write_latency_min = 4;
+  int write_latency_max = 30;
+  int rresp_error_pct = 0;
+  int bresp_error_pct = 0;
+  bit mv_hold = 0;
+  bit pix_hold = 0;
+  bit pix_lead = 0;
+  bit gen_enable = 0;
+  int gen_depth = 12;
+
+  // model of the register file and ring control
+  int model_width;
+  int model_height;
+  longint unsigned model_base[4];
+  int model_shift[4];
+  int model_rate[4];
+  int model_weight[64];
+  int model_frame[4];
+  bit model_have[4];
+  bit model_started[4];
+  int model_count[4];
+  int model_bx[4];
+  int model_by[4];
+  bit model_current_use_ref[4];
+  bit model_current_either[4];
+  bit model_next_either[4];
+  int model_frame_seq[4];
+  int model_write_slot[4];
+  int model_read_slot[4];
+  block_record model_last_start[4];
+  block_record last_accepted_start[4];
+
+  // weight writes not yet known to be in effect
+  bit weight_pending[64];
+  int weight_before[64];
+  bit weight_switched[64];
+  bit weight_acked[64];
+  longint weight_ack_cycle[64];
+
+  // queues in port order
+  block_record mv_queue[$];
+  block_record pix_queue[$];
+  block_record score_queue[$];
+  longint input_stamps[$];
+  frame_job jobs[$];
+  block_record mv_shown;
+  block_record pix_shown;
+  int pix_shown_beat;
+  int frame_choice[int];
+
+  // measurement
+  longint latency_max = -1;
+  longint latency_count = 0;
+  longint last_disturb_cycle = 0;
+  bit window_open = 0;
+  longint window_beats = 0;
+  int rate_first_id = -1;
+  int rate_last_id = -1;
+  longint rate_start_cycle = -1;
+  longint rate_end_cycle = -1;
+  longint rate_beats = 0;
+
+  // reset bookkeeping
+  longint core_reset_fab_cycle = -1000000;
+  longint core_release_cycle = 0;
+  longint core_assert_cycle = -10;
+  longint fab_release_cycle = 0;
+  longint fab_assert_cycle = -10;
+  longint fab_assert_core_cycle = -10;
+  longint reg_release_cycle = 0;
+  real last_core_reset_time = -1.0e9;
+  longint wake_guard_cycle = -1;
+  bit sub_measurable;
+
+  // AXI memory state
+  read_burst read_bursts[$];
+  read_burst read_shown;
+  bit read_id_busy[16];
+  write_burst write_bursts[$];
+  write_burst responses[$];
+  write_burst response_shown;
+  bit write_id_busy[16];
+  bit [127:0] early_w_data[$];
+  bit [15:0] early_w_strobe[$];
+  bit early_w_last[$];
+  write_expect expected_writes[longint unsigned];
+  write_expect write_order[$];
+  int mandatory_writes = 0;
+  tile_use ar_allowed[longint unsigned];
+  int tile_owner[longint unsigned];
+  bit resident[16];
+  longint tokens[4];
+  longint ar_offer_cycle = 0;                  // fab cycle in which the AR on offer was first seen
+  longint last_r_fab_cycle = -1;
+  int last_r_beat = -1;
+  longint last_w_fab_cycle = -1;
+  int last_w_beat = -1;
+  int last_w_length = 0;
+  int read_errors_taken = 0;
+  int write_errors_taken = 0;
+  longint reads_issued = 0;
+  longint writes_issued = 0;
+
+  // previous-edge values for the valid-hold checks
+  bit out_wait = 0;
+  logic [31:0] out_wait_data;
+  bit ar_wait = 0;
+  logic [63:0] ar_wait_payload;
+  bit aw_wait = 0;
+  logic [63:0] aw_wait_payload;
+  bit w_wait = 0;
+  logic [144:0] w_wait_payload;
+
+  // REPORTING
+
+  function automatic void bench_error(string message);
+    error_count++;
+    if (error_count <= 30)
+      $display("BENCH ERROR at %0d ns: %s", $rtoi($realtime), message);
+  endfunction
+
+  task automatic bench_fatal(string message);
+    $display("BENCH ERROR at %0d ns: %s", $rtoi($realtime), message);
+    $display("state: %0d descriptors queued, %0d blocks unsent, %0d blocks awaiting output, %0d blocks done",
+             mv_queue.size(), pix_queue.size(), score_queue.size(), blocks_done);
+    $display("state: %0d reads and %0d writes outstanding, %0d write-backs expected", read_bursts.size(),
+             write_bursts.size() + responses.size(), mandatory_writes);
+    print_figures();
+    $display("BENCH FAIL %s", message);
+    $finish(0);
+  endtask
+
+  function automatic void print_figures();
+    if (latency_max >= 0)
+      $display("FIGURE resident_latency_cycles %0d", latency_max);
+  endfunction
+
+  // MODEL
+
+  function automatic int default_weight(int index);
+    return index < 32 ? 96 - 3 * index : 0;
+  endfunction
+
+  function automatic void model_reset();
+    model_width = 240;
+    model_height = 135;
+    for (int s = 0; s < 4; s++) begin
+      model_base[s] = longint'(s) << 32;
+      model_shift[s] = 24;
+      model_rate[s] = 255;
+      model_frame[s] = 'hFFFF;
+      model_have[s] = 0;
+      model_started[s] = 0;
+      model_count[s] = 0;
+      model_bx[s] = 0;
+      model_by[s] = 0;
+      model_current_use_ref[s] = 0;
+      model_current_either[s] = 0;
+      model_next_either[s] = 0;
+      model_last_start[s] = null;
+      last_accepted_start[s] = null;
+      tokens[s] = TOKEN_CAP;
+    end
+    for (int i = 0; i < 64; i++) begin
+      model_weight[i] = default_weight(i);
+      weight_pending[i] = 0;
+    end
+  endfunction
+
+  function automatic longint unsigned slot_base(int s, int slot);
+    return model_base[s] + (longint'(slot) << model_shift[s]);
+  endfunction
+
+  function automatic int noise_amplitude(int limit);
+    int table_values[13] = '{0, 1, 2, 3, 5, 8, 12, 20, 32, 50, 80, 128, 255};
+    return table_values[rng.range(0, limit)];
+  endfunction
+
+  function automatic void fill_inputs(block_record b);
+    bit with_ref = b.use_ref || b.use_ref_either;
+    for (int beat = 0; beat < 96; beat++)
+      for (int k = 0; k < 4; k++) begin
+        int plane;
+        int x;
+        int y;
+        int value;
+        sample_position(b, beat, k, plane, x, y);
+        if (!with_ref || b.noise >= 255)
+          value = rng.range(0, 255);
+        else
+          value = clamp(predict(memory, b, plane, x, y) + rng.range(-b.noise, b.noise), 0, 255);
+        b.beat_in[beat][8 * k +: 8] = 8'(value);
+      end
+  endfunction
+
+  // Reference tiles that a block's window touches, luma then chroma.
+  function automatic void window_tiles(block_record b);
+    for (int plane = 0; plane < 2; plane++) begin
+      int vx;
+      int vy;
+      int plane_width;
+      int plane_height;
+      int size = plane == 0 ? 16 : 8;
+      int tile_width = plane == 0 ? 16 : 8;
+      int x0;
+      int x1;
+      int y0;
+      int y1;
+      plane_vector(b, plane, vx, vy, plane_width, plane_height);
+      x0 = clamp(size * b.bx + (vx >>> 2), 0, plane_width - 1);
+      x1 = clamp(size * b.bx + (vx >>> 2) + size, 0, plane_width - 1);
+      y0 = clamp(size * b.by + (vy >>> 2), 0, plane_height - 1);
+      y1 = clamp(size * b.by + (vy >>> 2) + size, 0, plane_height - 1);
+      for (int ty = y0 >> 4; ty <= y1 >> 4; ty++)
+        for (int tx = x0 / tile_width; tx <= x1 / tile_width; tx++) begin
+          longint unsigned address = (plane == 0 ? b.luma_read : b.chroma_read) + (longint'(ty * b.width + tx) << 8);
+          b.tiles.push_back(address);
+          if (!ar_allowed.exists(address)) begin
+            tile_use tile = new;
+            tile.stream = b.stream;
+            tile.slot = b.read_slot;
+            tile.chroma = plane != 0;
+            tile.tx = tx;
+            tile.ty = ty;
+            tile.width = b.width;
+            tile.height = b.height;
+            tile.luma_plane = b.luma_read;
+            tile.chroma_plane = b.chroma_read;
+            ar_allowed[address] = tile;
+          end
+          ar_allowed[address].count++;
+        end
+    end
+  endfunction
+
+  function automatic void release_tiles(block_record b);
+    foreach (b.tiles[i])
+      if (ar_allowed.exists(b.tiles[i])) begin
+        ar_allowed[b.tiles[i]].count--;
+        if (ar_allowed[b.tiles[i]].count <= 0)
+          ar_allowed.delete(b.tiles[i]);
+      end
+    b.tiles.delete();
+  endfunction
+
+  // Ring control as seen by software: position, frame counter and reference use of each block.
+  function automatic block_record make_block(int s, bit frame_start, int mvx, int mvy, int noise);
+    block_record b = new;
+    b.id = next_block_id++;
+    b.stream = s;
+    b.frame_start = frame_start;
+    if (frame_start) begin
+      bit complete = !model_started[s] || model_count[s] == model_width * model_height;
+      model_frame[s] = (model_frame[s] + 1) & 'hFFFF;
+      model_write_slot[s] = model_frame[s] & 3;
+      model_read_slot[s] = (model_frame[s] - 1) & 3;
+      model_current_use_ref[s] = model_have[s] && complete;
+      model_current_either[s] = model_next_either[s];
+      if (model_current_either[s])
+        model_current_use_ref[s] = 0;
+      model_next_either[s] = 0;
+      model_have[s] = 1;
+      model_started[s] = 1;
+      model_count[s] = 0;
+      model_bx[s] = 0;
+      model_by[s] = 0;
+      model_frame_seq[s]++;
+      model_last_start[s] = b;
+    end
+    if (!model_started[s] || model_by[s] >= model_height)
+      bench_error($sformatf("bench sequencing: stream %0d has no room for another block", s));
+    b.bx = model_bx[s];
+    b.by = model_by[s];
+    model_count[s]++;
+    model_bx[s]++;
+    if (model_bx[s] == model_width) begin
+      model_bx[s] = 0;
+      model_by[s]++;
+    end
+    b.mvx = clamp(mvx, -2048, 2047);
+    b.mvy = clamp(mvy, -2048, 2047);
+    b.use_ref = model_current_use_ref[s];
+    b.use_ref_either = model_current_either[s];
+    b.frame_seq = model_frame_seq[s];
+    b.frame_number = model_frame[s];
+    b.write_slot = model_write_slot[s];
+    b.read_slot = model_read_slot[s];
+    b.width = model_width;
+    b.height = model_height;
+    b.luma_read = slot_base(s, b.read_slot);
+    b.chroma_read = b.luma_read + (longint'(1) << (model_shift[s] - 1));
+    b.luma_write = slot_base(s, b.write_slot);
+    b.chroma_write = b.luma_write + (longint'(1) << (model_shift[s] - 1));
+    b.noise = noise;
+    b.frame_head = model_last_start[s];
+    fill_inputs(b);
+    mv_queue.push_back(b);
+    pix_queue.push_back(b);
+    return b;
+  endfunction
+
+  function automatic int divergent_component(int block_position, int plane_blocks);
+    case (rng.range(0, 5))
+      0: return rng.chance(50) ? -2048 : 2047;
+      1: return rng.range(-2048, 2047);
+      2: return 4 * (rng.range(-20, -1) - 16 * block_position) + rng.range(0, 3);
+      3: return 4 * (16 * plane_blocks - 16 + rng.range(0, 20) - 16 * block_position) + rng.range(0, 3);
+      4: return rng.range(-64, 64);
+      default: return rng.range(-256, 256);
+    endcase
+  endfunction
+
+  function automatic void generator_step();
+    frame_job job = jobs[0];
+    int s;
+    bit frame_start;
+    int mvx = 0;
+    int mvy = 0;
+    int bx;
+    int by;
+    while (!job.stream_mask[job.turn])
+      job.turn = (job.turn + 1) & 3;
+    s = job.turn;
+    frame_start = job.index == 0;
+    bx = frame_start ? 0 : model_bx[s];
+    by = frame_start ? 0 : model_by[s];
+    case (job.mv_mode)
+      MV_FIXED: begin
+        mvx = job.fixed_x;
+        mvy = job.fixed_y;
+      end
+      MV_GLOBAL: begin
+        mvx = job.global_x[s] + rng.range(-job.local_range, job.local_range);
+        mvy = job.global_y[s] + rng.range(-job.local_range, job.local_range);
+      end
+      MV_RANDOM: begin
+        mvx = rng.range(-job.local_range, job.local_range);
+        mvy = rng.range(-job.local_range, job.local_range);
+      end
+      MV_DIVERGENT: begin
+        mvx = divergent_component(bx, model_width);
+        mvy = divergent_component(by, model_height);
+      end
+      default: ;
+    endcase
+    void'(make_block(s, frame_start, mvx, mvy, noise_amplitude(job.noise_limit)));
+    do
+      job.turn = (job.turn + 1) & 3;
+    while (!job.stream_mask[job.turn]);
+    if (job.turn <= s) begin
+      job.index++;
+      if (job.index == job.count)
+        void'(jobs.pop_front());
+    end
+  endfunction
+
+  function automatic frame_job new_job(int stream_mask, int mv_mode, int range_or_x, int fixed_y, int noise_limit);
+    frame_job job = new;
+    job.stream_mask = stream_mask;
+    job.count = model_width * model_height;
+    job.mv_mode = mv_mode;
+    job.local_range = range_or_x;
+    job.fixed_x = range_or_x;
+    job.fixed_y = fixed_y;
+    job.noise_limit = noise_limit;
+    job.turn = 0;
+    return job;
+  endfunction
+
+  // SCOREBOARD
+
+  function automatic void prepare_block(block_record b);
+    if (b.use_ref_either && frame_choice.exists(4 * b.frame_seq + b.stream)) begin
+      b.use_ref = frame_choice[4 * b.frame_seq + b.stream] != 0;
+      b.use_ref_either = 0;
+    end
+    b.computed = 1;
+    b.mode_mask = 2'b11;
+    b.sub_mask = 2'b11;
+  endfunction
+
+  function automatic void report_mismatch(block_record b, int beat, bit [31:0] expected, bit [31:0] got, string why);
+    if (b.reported)
+      return;
+    b.reported = 1;
+    mismatch_blocks++;
+    bench_error($sformatf("output mismatch, %s, beat %0d: expected %08h got %08h (input %08h, %s)", b.name(), beat,
+                          expected, got, b.beat_in[beat], why));
+  endfunction
+
+  // Blocks of a frame whose start was accepted after the weight write's reg_ack use the new value.
+  function automatic bit frame_after_ack(block_record b, int index);
+    return weight_acked[index] && b.frame_head != null && b.frame_head.accepted
+           && b.frame_head.accept_cycle > weight_ack_cycle[index];
+  endfunction
+
+  function automatic void check_beat(block_record b, int beat, bit [31:0] got);
+    int index;
+    bit old_allowed;
+    bit ok_old;
+    bit ok_new;
+    bit ok_pass;
+    if (b.count_only)
+      return;
+    ok_pass = got == b.beat_in[beat];
+    if (!b.use_ref && !b.use_ref_either) begin
+      if (!ok_pass)
+        report_mismatch(b, beat, b.beat_in[beat], got, "pass-through");
+      return;
+    end
+    if ((beat & 3) == 0) begin
+      int weight_old[64];
+      int weight_new[64];
+      for (int i = 0; i < 64; i++) begin
+        weight_new[i] = model_weight[i];
+        weight_old[i] = weight_pending[i] ? weight_before[i] : model_weight[i];
+      end
+      compute_sub_block(memory, b, beat >> 2, weight_old, weight_new);
+    end
+    index = b.sub_index[beat >> 2];
+    old_allowed = !(weight_pending[index] && (weight_switched[index] || frame_after_ack(b, index)));
+    ok_old = old_allowed && got == b.expect_old[beat];
+    ok_new = got == b.expect_new[beat];
+    if (b.beat_either) begin
+      if (!ok_pass && !ok_old && !ok_new)
+        report_mismatch(b, beat, b.expect_new[beat], got, "in flight at a fab reset, neither filtered nor input");
+      return;
+    end
+    if ((beat & 3) == 0)
+      b.sub_mask = 2'b11;
+    if (b.use_ref_either) begin
+      b.mode_mask &= {ok_old || ok_new, ok_pass};
+      if (b.mode_mask == 0)
+        report_mismatch(b, beat, b.expect_new[beat], got, "neither filtered nor pass-through");
+      if (!b.mode_mask[1])
+        return;
+    end
+    b.sub_mask &= {ok_new, ok_old};
+    if (b.sub_mask == 0 && !b.use_ref_either)
+      report_mismatch(b, beat, b.expect_new[beat], got, $sformatf("filtered, sub-block weight index %0d", index));
+    if ((beat & 3) == 3 && weight_pending[index] && b.sub_mask == 2'b10)
+      weight_switched[index] = 1;
+  endfunction
+
+  function automatic void check_burst(write_burst burst);
+    block_record b = burst.block;
+    for (int row = 0; row < burst.length; row++) begin
+      bit [127:0] expected = written_row(b, burst.chroma, row);
+      if (burst.data[row] !== expected) begin
+        bench_error($sformatf("memory mismatch, %s, %s row %0d at %010h: expected %032h got %032h", b.name(),
+                              burst.chroma ? "chroma half tile" : "luma tile", row, burst.address + 16 * row,
+                              expected, burst.data[row]));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void retire_weight_changes();
+    for (int i = 0; i < 64; i++)
+      if (weight_pending[i] && weight_acked[i]) begin
+        bit older = 0;
+        foreach (score_queue[j])
+          if (!frame_after_ack(score_queue[j], i))
+            older = 1;
+        foreach (mv_queue[j])
+          if (!frame_after_ack(mv_queue[j], i))
+            older = 1;
+        if (!older)
+          weight_pending[i] = 0;
+      end
+  endfunction
+
+  function automatic void complete_block(block_record b);
+    void'(score_queue.pop_front());
+    blocks_done++;
+    if (b.use_ref_either && !b.beat_either && !b.count_only && !frame_choice.exists(4 * b.frame_seq + b.stream)) begin
+      if (b.mode_mask == 2'b01)
+        frame_choice[4 * b.frame_seq + b.stream] = 0;
+      else if (b.mode_mask == 2'b10)
+        frame_choice[4 * b.frame_seq + b.stream] = 1;
+    end
+    if (b.use_ref_either && frame_choice.exists(4 * b.frame_seq + b.stream)) begin
+      int choice = frame_choice[4 * b.frame_seq + b.stream];
+      if (!b.mode_mask[choice])
+        report_mismatch(b, 95, 0, b.beat_out[95], "frame mixes blocks with and without reference");
+    end
+    foreach (b.pending[i])
+      check_burst(b.pending[i]);
+    b.pending.delete();
+    release_tiles(b);
+    retire_weight_changes();
+  endfunction
+
+  function automatic void take_output(bit [31:0] data);
+    block_record b;
+    longint stamp;
+    if (score_queue.size() == 0) begin
+      bench_error($sformatf("output beat %08h with no block outstanding", data));
+      return;
+    end
+    b = score_queue[0];
+    if (!b.computed)
+      prepare_block(b);
+    if ((b.out_count & 3) == 0)
+      sub_measurable = input_stamps.size() >= 4 && input_stamps[3] - input_stamps[0] == 3;
+    if (input_stamps.size() == 0)
+      bench_error($sformatf("output beat of %s before its input beat", b.name()));
+    else begin
+      stamp = input_stamps.pop_front();
+      if (sub_measurable && last_disturb_cycle < stamp) begin
+        latency_count++;
+        if (core_cycle - stamp > latency_max)
+          latency_max = core_cycle - stamp;
+      end
+    end
+    if (window_open)
+      window_beats++;
+    if (b.id >= rate_first_id && b.id <= rate_last_id) begin
+      if (rate_start_cycle < 0)
+        rate_start_cycle = core_cycle;
+      rate_beats++;
+      rate_end_cycle = core_cycle;
+    end
+    b.beat_out[b.out_count] = data;
+    check_beat(b, b.out_count, data);
+    b.out_count++;
+    if (b.out_count == 96)
+      complete_block(b);
+  endfunction
+
+  function automatic void register_write(block_record b, bit chroma);
+    longint unsigned address = chroma ? chroma_half_address(b) : luma_tile_address(b);
+    write_expect entry;
+    if (expected_writes.exists(address) && !expected_writes[address].optional) begin
+      bench_error($sformatf("write-back of %s at %010h never arrived", expected_writes[address].block.name(), address));
+      mandatory_writes--;
+    end
+    entry = new;
+    entry.block = b;
+    entry.address = address;
+    entry.chroma = chroma;
+    entry.optional = 0;
+    expected_writes[address] = entry;
+    write_order.push_back(entry);
+    mandatory_writes++;
+  endfunction
+
+  function automatic void clear_slot_tiles(int s, int slot);
+    longint unsigned doomed[$];
+    foreach (tile_owner[address])
+      if (tile_owner[address] == 4 * s + slot)
+        doomed.push_back(address);
+    foreach (doomed[i])
+      tile_owner.delete(doomed[i]);
+    resident[4 * s + slot] = 0;
+  endfunction
+
+  function automatic bit in_fab_grace();
+    return core_cycle - fab_assert_core_cycle <= FAB_GRACE;
+  endfunction
+
+  // A descriptor taken in the grace cycles of a fab reset may count as before or after it.
+  function automatic void accept_descriptor();
+    block_record b = mv_queue.pop_front();
+    if (in_fab_grace()) begin
+      b.count_only = 1;
+      if (b.frame_start && model_last_start[b.stream] == b)
+        model_next_either[b.stream] = 1;
+    end
+    b.accepted = 1;
+    b.accept_cycle = core_cycle;
+    score_queue.push_back(b);
+    if (b.frame_start) begin
+      clear_slot_tiles(b.stream, b.write_slot);
+      last_accepted_start[b.stream] = b;
+    end
+    register_write(b, 0);
+    register_write(b, 1);
+    if (b.use_ref || b.use_ref_either)
+      window_tiles(b);
+  endfunction
+
+  function automatic void make_writes_optional();
+    foreach (expected_writes[address])
+      expected_writes[address].optional = 1;
+    mandatory_writes = 0;
+  endfunction
+
+  // CORE DOMAIN: PIXEL AND VECTOR PORTS
+
+  block_record head;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    for (int s = 0; s < 4; s++)
+      tokens[s] = tokens[s] + model_rate[s] > TOKEN_CAP ? TOKEN_CAP : tokens[s] + model_rate[s];
+    if (!pix_out_ready || !core_rst_n)
+      last_disturb_cycle = core_cycle;
+
+    // no transfer in reset
+    if (!core_rst_n) begin
+      if (mv_valid && mv_ready)
+        bench_error("mv handshake while core_rst_n is asserted");
+      if (pix_in_valid && pix_in_ready)
+        bench_error("pix_in handshake while core_rst_n is asserted");
+      if (pix_out_valid && pix_out_ready)
+        bench_error("pix_out handshake while core_rst_n is asserted");
+    end else if (core_cycle - core_release_cycle > 4 && $isunknown({pix_in_ready, mv_ready, pix_out_valid}))
+      bench_error("unknown value on a core handshake output after reset");
+    // The core side sees fab_rst_n through a synchronizer, so mv and pix_in may still take a transfer in the
+    // first FAB_GRACE core cycles of a fab reset.
+    if (!fab_rst_n && core_cycle - fab_assert_core_cycle > FAB_GRACE && (mv_ready || pix_in_ready))
+      bench_error("mv_ready or pix_in_ready high while fab_rst_n is asserted");
+    if (core_cycle == wake_guard_cycle && ((mv_valid && mv_ready) || (pix_in_valid && pix_in_ready)))
+      bench_error("transfer on the first edge after valid rose at a stopped region");
+
+    // output held until taken
+    if (out_wait && core_rst_n && core_assert_cycle < core_cycle - 1
+        && (!pix_out_valid || pix_out_data !== out_wait_data))
+      bench_error("pix_out_valid or pix_out_data changed before pix_out_ready");
+    out_wait = pix_out_valid && !pix_out_ready;
+    out_wait_data = pix_out_data;
+
+    // handshakes at this edge
+    if (mv_valid && mv_ready) begin
+      if (mv_queue.size() == 0 || mv_queue[0] != mv_shown)
+        bench_error("descriptor accepted that the bench did not offer");
+      else
+        accept_descriptor();
+      last_progress_cycle = core_cycle;
+    end
+    if (pix_in_valid && pix_in_ready) begin
+      if (pix_queue.size() == 0 || pix_queue[0] != pix_shown)
+        bench_error("pixel beat accepted that the bench did not offer");
+      else begin
+        head = pix_queue[0];
+        if (head.in_count == 0 && head.beat_either && in_fab_grace())
+          head.count_only = 1;
+        head.in_count++;
+        input_stamps.push_back(core_cycle);
+        if (head.in_count == 96)
+          void'(pix_queue.pop_front());
+      end
+      last_progress_cycle = core_cycle;
+    end
+    if (pix_out_valid && pix_out_ready) begin
+      take_output(pix_out_data);
+      last_progress_cycle = core_cycle;
+    end
+
+    // next descriptor
+    if (mv_valid && !mv_ready && mv_queue.size() > 0 && mv_queue[0] == mv_shown)
+      ;
+    else if (mv_queue.size() > 0 && !mv_hold && !rng.chance(mv_gap_pct)) begin
+      mv_shown = mv_queue[0];
+      mv_valid <= 1;
+      mv_data <= mv_shown.descriptor();
+    end else begin
+      mv_shown = null;
+      mv_valid <= 0;
+    end
+
+    // next pixel beat
+    if (pix_in_valid && !pix_in_ready && pix_queue.size() > 0 && pix_queue[0] == pix_shown
+        && pix_queue[0].in_count == pix_shown_beat)
+      ;
+    else if (pix_queue.size() > 0 && (pix_queue[0].accepted || pix_lead) && !pix_hold && !rng.chance(pix_gap_pct)) begin
+      pix_shown = pix_queue[0];
+      pix_shown_beat = pix_shown.in_count;
+      pix_in_valid <= 1;
+      pix_in_data <= pix_shown.beat_in[pix_shown_beat];
+    end else begin
+      pix_shown = null;
+      pix_in_valid <= 0;
+    end
+
+    pix_out_ready <= rng.chance(out_ready_pct);
+
+    // block generation
+    if (gen_enable && jobs.size() > 0 && mv_queue.size() < gen_depth)
+      generator_step();
+
+    if ((score_queue.size() > 0 || pix_queue.size() > 0) && core_cycle - last_progress_cycle > 30000)
+      bench_fatal("no transfer on pix_in, mv or pix_out for 30000 core cycles");
+  end
+
+  // Offers a descriptor and the head pixel beat at once, between edges.
+  function automatic void present_now();
+    if (mv_queue.size() > 0) begin
+      mv_shown = mv_queue[0];
+      mv_valid = 1;
+      mv_data = mv_shown.descriptor();
+    end
+    if (pix_queue.size() > 0) begin
+      pix_shown = pix_queue[0];
+      pix_shown_beat = pix_shown.in_count;
+      pix_in_valid = 1;
+      pix_in_data = pix_shown.beat_in[pix_shown_beat];
+    end
+  endfunction
+
+  // FABRIC DOMAIN: AXI4 MEMORY
+
+  function automatic void memory_reset();
+    read_bursts.delete();
+    read_shown = null;
+    write_bursts.delete();
+    responses.delete();
+    response_shown = null;
+    early_w_data.delete();
+    early_w_strobe.delete();
+    early_w_last.delete();
+    for (int i = 0; i < 16; i++) begin
+      read_id_busy[i] = 0;
+      write_id_busy[i] = 0;
+    end
+  endfunction
+
+  // A granule is complete when every block in it has both write responses.
+  function automatic bit granule_written(tile_use tile);
+    int gx = tile.tx >> 1;
+    int gy = tile.chroma ? tile.ty : tile.ty >> 1;
+    for (int by = 2 * gy; by <= 2 * gy + 1 && by < tile.height; by++)
+      for (int bx = 2 * gx; bx <= 2 * gx + 1 && bx < tile.width; bx++) begin
+        longint unsigned luma = tile.luma_plane + (longint'(by * tile.width + bx) << 8);
+        longint unsigned chroma = tile.chroma_plane + (longint'((by >> 1) * tile.width + bx) << 8)
+                                  + longint'(128 * (by & 1));
+        if (!tile_owner.exists(luma) || !tile_owner.exists(chroma))
+          return 0;
+      end
+    return 1;
+  endfunction
+
+  function automatic void accept_read();
+    read_burst burst;
+    longint unsigned address = axi_araddr;
+    reads_issued++;
+    if (axi_arlen != 15 || axi_arsize != 4 || axi_arburst != 1 || axi_arlock != 0 || axi_arcache != 4'b0011
+        || axi_arprot != 0)
+      bench_error($sformatf("AR attributes len %0d size %0d burst %0d lock %0d cache %0d prot %0d", axi_arlen,
+                            axi_arsize, axi_arburst, axi_arlock, axi_arcache, axi_arprot));
+    if (address[7:0] != 0)
+      bench_error($sformatf("AR address %010h is not 256-byte aligned", address));
+    if (read_id_busy[axi_arid])
+      bench_error($sformatf("ARID %0d reused while its burst is outstanding", axi_arid));
+    // An AR offered before a core reset reaches the fab side (three fab_clk edges) skips the tile checks,
+    // because its block is gone.
+    if (ar_offer_cycle <= core_reset_fab_cycle + 3)
+      ;
+    else if (!ar_allowed.exists(address))
+      bench_error($sformatf("read of %010h, which is no reference tile of a pending block", address));
+    else begin
+      tile_use tile = ar_allowed[address];
+      if (!resident[4 * tile.stream + tile.slot] && !granule_written(tile))
+        bench_error($sformatf("read of %010h (stream %0d slot %0d) before its granule was complete", address,
+                              tile.stream, tile.slot));
+      tokens[tile.stream] -= 4096;
+      if (tokens[tile.stream] < -TOKEN_SLACK)
+        bench_error($sformatf("stream %0d reads faster than its token rate %0d", tile.stream, model_rate[tile.stream]));
+    end
+    burst = new;
+    burst.id = axi_arid;
+    burst.address = address;
+    burst.due = fab_cycle + rng.range(read_latency_min, read_latency_max);
+    burst.error = rng.chance(rresp_error_pct);
+    burst.error_code = rng.chance(50) ? 2 : 3;
+    read_bursts.push_back(burst);
+    read_id_busy[axi_arid] = 1;
+  endfunction
+
+  function automatic void read_beat_taken();
+    read_burst burst = read_shown;
+    last_r_fab_cycle = fab_cycle;
+    last_r_beat = burst.beat;
+    if (burst.error)
+      read_errors_taken++;
+    burst.beat++;
+    if (burst.beat == 16) begin
+      foreach (read_bursts[i])
+        if (read_bursts[i] == burst) begin
+          read_bursts.delete(i);
+          break;
+        end
+      read_id_busy[burst.id] = 0;
+    end
+    read_shown = null;
+  endfunction
+
+  function automatic void burst_complete(write_burst burst);
+    foreach (write_bursts[i])
+      if (write_bursts[i] == burst) begin
+        write_bursts.delete(i);
+        break;
+      end
+    burst.due = fab_cycle + rng.range(write_latency_min, write_latency_max);
+    burst.response = rng.chance(bresp_error_pct) ? 2 : 0;
+    responses.push_back(burst);
+    if (burst.checked && !burst.zero_strobe && !burst.block.lost) begin
+      if (burst.block.out_count == 96)
+        check_burst(burst);
+      else
+        burst.block.pending.push_back(burst);
+    end
+  endfunction
+
+  function automatic void add_write_beat(write_burst burst, bit [127:0] data, bit [15:0] strobe, bit last);
+    int beat = burst.data.size();
+    if (strobe != 16'hFFFF) begin
+      if (strobe != 0)
+        bench_error($sformatf("partial WSTRB %04h", strobe));
+      else if (core_reset_fab_cycle < burst.aw_fab_cycle - 64)
+        bench_error($sformatf("WSTRB zero in the burst at %010h without a core reset", burst.address));
+      burst.zero_strobe = 1;
+    end
+    if (last != (beat == burst.length - 1))
+      bench_error($sformatf("WLAST %0d on beat %0d of a %0d-beat burst at %010h", last, beat, burst.length,
+                            burst.address));
+    memory.write_word(burst.address + 16 * beat, data, strobe);
+    burst.data.push_back(data);
+    last_w_fab_cycle = fab_cycle;
+    last_w_beat = beat;
+    last_w_length = burst.length;
+    if (beat == burst.length - 1)
+      burst_complete(burst);
+  endfunction
+
+  function automatic void accept_write();
+    write_burst burst = new;
+    longint unsigned address = axi_awaddr;
+    writes_issued++;
+    if ((axi_awlen != 15 && axi_awlen != 7) || axi_awsize != 4 || axi_awburst != 1 || axi_awlock != 0
+        || axi_awcache != 4'b0011 || axi_awprot != 0)
+      bench_error($sformatf("AW attributes len %0d size %0d burst %0d lock %0d cache %0d prot %0d", axi_awlen,
+                            axi_awsize, axi_awburst, axi_awlock, axi_awcache, axi_awprot));
+    if (write_id_busy[axi_awid])
+      bench_error($sformatf("AWID %0d reused while its burst is outstanding", axi_awid));
+    burst.id = axi_awid;
+    burst.address = address;
+    burst.length = axi_awlen + 1;
+    burst.aw_fab_cycle = fab_cycle;
+    if (expected_writes.exists(address)) begin
+      write_expect entry = expected_writes[address];
+      int place = -1;
+      expected_writes.delete(address);
+      foreach (write_order[i])
+        if (write_order[i] == entry) begin
+          place = i;
+          break;
+        end
+      for (int i = 0; i < place; i++)
+        if (!write_order[i].optional) begin
+          bench_error($sformatf("write of %010h (%s) ahead of %010h (%s): bursts out of block order", address,
+                                entry.block.name(), write_order[i].address, write_order[i].block.name()));
+          break;
+        end
+      repeat (place + 1)
+        void'(write_order.pop_front());
+      if (!entry.optional)
+        mandatory_writes--;
+      burst.block = entry.block;
+      burst.chroma = entry.chroma;
+      burst.checked = !entry.optional;
+      if (burst.length != (entry.chroma ? 8 : 16))
+        bench_error($sformatf("AWLEN %0d for the %s of %s", axi_awlen, entry.chroma ? "chroma half tile" : "luma tile",
+                              entry.block.name()));
+    end else
+      bench_error($sformatf("write to %010h, which no pending block owns (a stray or repeated write-back)", address));
+    write_bursts.push_back(burst);
+    write_id_busy[axi_awid] = 1;
+    while (early_w_data.size() > 0 && burst.data.size() < burst.length)
+      add_write_beat(burst, early_w_data.pop_front(), early_w_strobe.pop_front(), early_w_last.pop_front());
+  endfunction
+
+  function automatic void accept_write_beat();
+    write_burst target = null;
+    foreach (write_bursts[i])
+      if (write_bursts[i].data.size() < write_bursts[i].length) begin
+        target = write_bursts[i];
+        break;
+      end
+    if (target == null) begin
+      if (!axi_awvalid)
+        bench_error("W beat with no AW asserted for it");
+      early_w_data.push_back(axi_wdata);
+      early_w_strobe.push_back(axi_wstrb);
+      early_w_last.push_back(axi_wlast);
+    end else
+      add_write_beat(target, axi_wdata, axi_wstrb, axi_wlast);
+  endfunction
+
+  function automatic void write_response_taken();
+    write_burst burst = response_shown;
+    foreach (responses[i])
+      if (responses[i] == burst) begin
+        responses.delete(i);
+        break;
+      end
+    write_id_busy[burst.id] = 0;
+    if (burst.response != 0)
+      write_errors_taken++;
+    if (burst.block != null && !burst.zero_strobe)
+      tile_owner[burst.address] = 4 * burst.block.stream + burst.block.write_slot;
+    response_shown = null;
+  endfunction
+
+  bit fresh_reset;
+  read_burst due_bursts[$];
+  write_burst due_responses[$];
+
+  always @(posedge fab_clk) begin
+    fab_cycle++;
+    if (!fab_rst_n) begin
+      if ((axi_arvalid && axi_arready) || (axi_awvalid && axi_awready) || (axi_wvalid && axi_wready)
+          || (axi_rvalid && axi_rready) || (axi_bvalid && axi_bready))
+        bench_error("AXI4 handshake while fab_rst_n is asserted");
+      memory_reset();
+      rvalid_q <= 0;
+      bvalid_q <= 0;
+      ar_wait = 0;
+      aw_wait = 0;
+      w_wait = 0;
+    end else begin
+      fresh_reset = fab_assert_cycle >= fab_cycle - 1;
+
+      // valids held until ready
+      if (ar_wait && !fresh_reset && (!axi_arvalid || {axi_arid, axi_araddr} !== ar_wait_payload[43:0]))
+        bench_error("ARVALID or its payload changed before ARREADY");
+      if (aw_wait && !fresh_reset && (!axi_awvalid || {axi_awid, axi_awlen, axi_awaddr} !== aw_wait_payload[51:0]))
+        bench_error("AWVALID or its payload changed before AWREADY");
+      if (w_wait && !fresh_reset && (!axi_wvalid || {axi_wlast, axi_wstrb, axi_wdata} !== w_wait_payload))
+        bench_error("WVALID or its payload changed before WREADY");
+      if (axi_arvalid && !ar_wait)
+        ar_offer_cycle = fab_cycle;
+      ar_wait = axi_arvalid && !axi_arready;
+      ar_wait_payload = 64'({axi_arid, axi_araddr});
+      aw_wait = axi_awvalid && !axi_awready;
+      aw_wait_payload = 64'({axi_awid, axi_awlen, axi_awaddr});
+      w_wait = axi_wvalid && !axi_wready;
+      w_wait_payload = {axi_wlast, axi_wstrb, axi_wdata};
+      if (fab_cycle - fab_release_cycle > 4
+          && $isunknown({axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready}))
+        bench_error("unknown value on an AXI4 handshake output after reset");
+      if (!core_rst_n && fab_cycle - core_reset_fab_cycle > 3 && !(axi_rready && axi_bready))
+        bench_error("RREADY or BREADY low while the core side is in reset");
+      if ((aw_wait && awready_pct < 100) || (w_wait && wready_pct < 100))
+        last_disturb_cycle = core_cycle;
+
+      // handshakes at this edge
+      if (axi_arvalid && axi_arready)
+        accept_read();
+      if (axi_rvalid && axi_rready)
+        read_beat_taken();
+      if (axi_awvalid && axi_awready)
+        accept_write();
+      if (axi_wvalid && axi_wready)
+        accept_write_beat();
+      if (axi_bvalid && axi_bready)
+        write_response_taken();
+
+      // next read beat, any due burst, so IDs interleave
+      if (!(rvalid_q && read_shown != null)) begin
+        due_bursts.delete();
+        foreach (read_bursts[i])
+          if (read_bursts[i].due <= fab_cycle)
+            due_bursts.push_back(read_bursts[i]);
+        if (due_bursts.size() > 0 && !rng.chance(rgap_pct)) begin
+          read_shown = due_bursts[rng.range(0, due_bursts.size() - 1)];
+          axi_rid <= 4'(read_shown.id);
+          axi_rdata <= memory.read_word(read_shown.address + 16 * read_shown.beat);
+          axi_rresp <= read_shown.error ? 2'(read_shown.error_code) : 2'b00;
+          axi_rlast <= read_shown.beat == 15;
+          rvalid_q <= 1;
+        end else begin
+          read_shown = null;
+          rvalid_q <= 0;
+        end
+      end
+
+      // next write response
+      if (!(bvalid_q && response_shown != null)) begin
+        due_responses.delete();
+        foreach (responses[i])
+          if (responses[i].due <= fab_cycle)
+            due_responses.push_back(responses[i]);
+        if (due_responses.size() > 0 && !rng.chance(bgap_pct)) begin
+          response_shown = due_responses[rng.range(0, due_responses.size() - 1)];
+          axi_bid <= 4'(response_shown.id);
+          axi_bresp <= 2'(response_shown.response);
+          bvalid_q <= 1;
+        end else begin
+          response_shown = null;
+          bvalid_q <= 0;
+        end
+      end
+    end
+    axi_arready <= rng.chance(arready_pct);
+    axi_awready <= rng.chance(awready_pct);
+    axi_wready <= rng.chance(wready_pct);
+  end
+
+  // REGISTER DOMAIN
+
+  always @(posedge reg_clk) begin
+    reg_cycle++;
+    if (!reg_rst_n && reg_ack)
+      bench_error("reg_ack high while reg_rst_n is asserted");
+    if (reg_rst_n && reg_cycle - reg_release_cycle > 4 && $isunknown(reg_ack))
+      bench_error("unknown value on reg_ack after reset");
+  end
+
+  function automatic void weight_write_begin(int index, int value);
+    if (value == model_weight[index])
+      return;
+    weight_pending[index] = 1;
+    weight_before[index] = model_weight[index];
+    weight_switched[index] = 0;
+    weight_acked[index] = 0;
+    model_weight[index] = value;
+  endfunction
+
+  function automatic void register_written(int address, bit [31:0] data);
+    int s = (address >> 4) - 1;
+    if (address >= ADDR_WEIGHT && address < ADDR_WEIGHT + 256) begin
+      int index = (address - ADDR_WEIGHT) >> 2;
+      if (weight_pending[index] && !weight_acked[index]) begin
+        weight_acked[index] = 1;
+        weight_ack_cycle[index] = core_cycle;
+      end
+    end else if (address == ADDR_GEOMETRY) begin
+      model_width = data[7:0];
+      model_height = data[23:16];
+    end else if (address == ADDR_VALID_CMD)
+      resident[4 * data[1:0] + data[3:2]] = 1;
+    else if (address >= 'h010 && address < 'h050) begin
+      case (address & 'hC)
+        'h0: model_base[s][31:0] = {data[31:8], 8'h00};
+        'h4: model_base[s][39:32] = data[7:0];
+        'h8: begin
+          model_shift[s] = data[4:0];
+          model_rate[s] = data[15:8];
+        end
+        default: begin
+          model_frame[s] = data[15:0];
+          model_have[s] = data[16];
+          model_started[s] = 0;
+          model_next_either[s] = 0;
+        end
+      endcase
+    end
+  endfunction
+
+  // Four-phase access. Returns with ok = 0 when reg_rst_n cuts it short. Unless the request is raised between
+  // edges, reg_ack must rise and fall at the 2nd to 4th reg_clk edge after the edge that moved reg_req,
+  // which the bench sees one edge later.
+  task automatic reg_access(input bit write, input int address, input bit [31:0] data, output bit [31:0] read_data,
+                            output bit ok, input bit immediate = 0);
+    int waited = 0;
+    int edges = 0;
+    bit timed;
+    ok = 0;
+    read_data = '0;
+    if (!immediate) begin
+      @(posedge reg_clk);
+      #0.2;
+    end
+    while (!reg_rst_n)
+      @(posedge reg_clk);
+    timed = !immediate && !(write && address == ADDR_VALID_CMD) && $realtime - last_core_reset_time > 3000.0;
+    reg_we = write;
+    reg_addr = 12'(address);
+    reg_wdata = data;
+    reg_req = 1;
+    if (write && address >= ADDR_WEIGHT && address < ADDR_WEIGHT + 256)
+      weight_write_begin((address - ADDR_WEIGHT) >> 2, int'(data[6:0]));
+    do begin
+      @(posedge reg_clk);
+      edges++;
+      if (!reg_rst_n) begin
+        reg_req = 0;
+        return;
+      end
+      if (++waited > REG_TIMEOUT)
+        bench_fatal($sformatf("register access to %03h got no reg_ack", address));
+    end while (!reg_ack);
+    if (timed && (edges < 3 || edges > 5) && $realtime - last_core_reset_time > 3000.0)
+      bench_error($sformatf("reg_ack for the access to %03h rose %0d reg_clk edges after reg_req", address,
+                            edges - 1));
+    read_data = reg_rdata;
+    if (write)
+      register_written(address, data);
+    #0.5;
+    reg_req = 0;
+    edges = 0;
+    do begin
+      @(posedge reg_clk);
+      edges++;
+      if (!reg_rst_n)
+        return;
+      if (++waited > 2 * REG_TIMEOUT)
+        bench_fatal($sformatf("reg_ack stayed high after the access to %03h", address));
+    end while (reg_ack);
+    if (timed && (edges < 3 || edges > 5) && $realtime - last_core_reset_time > 3000.0)
+      bench_error($sformatf("reg_ack for the access to %03h fell %0d reg_clk edges after reg_req", address,
+                            edges - 1));
+    ok = 1;
+  endtask
+
+  task automatic reg_write(int address, bit [31:0] data);
+    bit [31:0] unused;
+    bit ok;
+    reg_access(1, address, data, unused, ok);
+    if (!ok)
+      bench_error($sformatf("register write to %03h cut short", address));
+  endtask
+
+  task automatic reg_read(int address, output bit [31:0] data);
+    bit ok;
+    reg_access(0, address, 0, data, ok);
+    if (!ok)
+      bench_error($sformatf("register read of %03h cut short", address));
+  endtask
+
+  task automatic reg_expect(int address, bit [31:0] mask, bit [31:0] value, string what);
+    bit [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (value & mask))
+      bench_error($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", what, address, data, value,
+                            mask));
+  endtask
+
+  // CONFIGURATION
+
+  task automatic set_geometry(int width, int height);
+    reg_write(ADDR_GEOMETRY, {8'h00, 8'(height), 8'h00, 8'(width)});
+  endtask
+
+  task automatic set_stream(int s, longint unsigned base, int shift, int rate);
+    reg_write('h010 + 'h10 * s, {base[31:8], 8'h00});
+    reg_write('h014 + 'h10 * s, {24'h0, base[39:32]});
+    reg_write('h018 + 'h10 * s, {16'h0, 8'(rate), 3'b000, 5'(shift)});
+  endtask
+
+  task automatic set_frame(int s, int frame, bit have);
+    reg_write('h01C + 'h10 * s, {15'h0, have, 16'(frame)});
+  endtask
+
+  task automatic make_resident(int s, int slot);
+    bit [31:0] data;
+    int polls = 0;
+    reg_write(ADDR_VALID_CMD, {28'h0, 2'(slot), 2'(s)});
+    do begin
+      reg_read(ADDR_VALID_CMD, data);
+      if (++polls > 40)
+        bench_fatal($sformatf("VALID_CMD for stream %0d slot %0d stays busy (%08h)", s, slot, data));
+    end while (data != 0);
+  endtask
+
+  task automatic load_random_weights();
+    for (int i = 0; i < 64; i++)
+      reg_write(ADDR_WEIGHT + 4 * i, rng.chance(15) ? 0 : rng.range(0, 127));
+  endtask
+
+  task automatic check_identity();
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "identity");
+  endtask
+
+  // Stream base addresses that keep every run's slots apart from the reset values.
+  function automatic longint unsigned run_base(int s);
+    return (longint'(s + 1) << 36) | (longint'(s) * 40'h0123_4500);
+  endfunction
+
+  task automatic resident_streams(int stream_mask, int width, int height, int shift);
+    set_geometry(width, height);
+    for (int s = 0; s < 4; s++)
+      if (stream_mask[s]) begin
+        set_stream(s, run_base(s), shift, 255);
+        set_frame(s, 0, 1);
+        make_resident(s, 0);
+        reg_expect('h01C + 'h10 * s, 32'h0001_FFFF, 32'h0001_0000, "frame register after setup");
+      end
+  endtask
+
+  // WAITING
+
+  function automatic bit drained();
+    return jobs.size() == 0 && mv_queue.size() == 0 && pix_queue.size() == 0 && score_queue.size() == 0
+           && read_bursts.size() == 0 && write_bursts.size() == 0 && responses.size() == 0 && mandatory_writes == 0
+           && early_w_data.size() == 0;
+  endfunction
+
+  task automatic wait_drain(int limit = 200000);
+    int waited = 0;
+    do begin
+      @(posedge core_clk);
+      if (++waited > limit)
+        bench_fatal($sformatf("traffic did not drain within %0d core cycles", limit));
+    end while (!drained());
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_blocks(int count, int limit = 200000);
+    int target = blocks_done + count;
+    int waited = 0;
+    while (blocks_done < target) begin
+      @(posedge core_clk);
+      if (++waited > limit)
+        bench_fatal($sformatf("%0d blocks did not complete within %0d core cycles", count, limit));
+    end
+  endtask
+
+  // Stops the sources after the descriptor on offer and drops every block not yet accepted.
+  task automatic stop_sources();
+    block_record kept[$];
+    gen_enable = 0;
+    jobs.delete();
+    mv_hold = 1;
+    while (mv_valid)
+      @(posedge core_clk);
+    mv_queue.delete();
+    foreach (pix_queue[i])
+      if (pix_queue[i].accepted)
+        kept.push_back(pix_queue[i]);
+    pix_queue = kept;
+    mv_hold = 0;
+  endtask
+
+  // RESETS
+
+  function automatic void note_core_reset();
+    $display("core_rst_n asserted at %0d ns, %0d blocks in flight", $rtoi($realtime), score_queue.size());
+    core_reset_fab_cycle = fab_cycle;
+    core_assert_cycle = core_cycle;
+    foreach (score_queue[i]) begin
+      score_queue[i].lost = 1;
+      release_tiles(score_queue[i]);
+    end
+    foreach (mv_queue[i])
+      mv_queue[i].lost = 1;
+    mv_queue.delete();
+    pix_queue.delete();
+    score_queue.delete();
+    input_stamps.delete();
+    last_core_reset_time = $realtime;
+    jobs.delete();
+    gen_enable = 0;
+    make_writes_optional();
+    ar_allowed.delete();
+    frame_choice.delete();
+    model_reset();
+  endfunction
+
+  // Blocks accepted before a fab reset leave with each beat filtered or passed through, and only the beats of
+  // blocks already entering the blend lanes are counted, not compared. Frame m, the last
+  // frame started at mv, passes through from there, and so does frame m + 1, unless the start of frame m was
+  // still queued inside the block, in which case frame m + 1 may use frame m.
+  function automatic void note_fab_reset();
+    $display("fab_rst_n asserted at %0d ns, %0d blocks in flight", $rtoi($realtime), score_queue.size());
+    fab_assert_cycle = fab_cycle;
+    fab_assert_core_cycle = core_cycle;
+    foreach (score_queue[i])
+      if (score_queue[i].in_count > 0)
+        score_queue[i].count_only = 1;
+      else if (score_queue[i].use_ref || score_queue[i].use_ref_either)
+        score_queue[i].beat_either = 1;
+    for (int s = 0; s < 4; s++) begin
+      block_record start = last_accepted_start[s];
+      bit queued = start != null && start.in_count == 0;
+      bit next_generated = model_last_start[s] != null && model_last_start[s] != start;
+      foreach (mv_queue[i])
+        if (mv_queue[i].stream == s) begin
+          mv_queue[i].use_ref = 0;
+          mv_queue[i].use_ref_either = start != null && mv_queue[i].frame_seq != start.frame_seq && queued;
+        end
+      model_current_use_ref[s] = 0;
+      if (next_generated)
+        model_current_either[s] = queued;
+      else begin
+        model_have[s] = 0;
+        model_current_either[s] = 0;
+        model_next_either[s] = queued;
+      end
+    end
+    make_writes_optional();
+  endfunction
+
+  // The extra picosecond keeps a reset edge off every clock edge.
+  function automatic real phase(real period);
+    return period * real'(rng.range(5, 95)) / 100.0 + 0.001;
+  endfunction
+
+  task automatic core_reset_pulse();
+    @(posedge core_clk);
+    #(phase(core_period));
+    core_rst_n = 0;
+    note_core_reset();
+    #8.0;
+    core_rst_n = 1;
+    core_release_cycle = core_cycle;
+  endtask
+
+  task automatic fab_reset_pulse(real length = 8.0);
+    @(posedge fab_clk);
+    #(phase(1.25));
+    fab_rst_n = 0;
+    note_fab_reset();
+    #(length);
+    fab_rst_n = 1;
+    fab_release_cycle = fab_cycle;
+  endtask
+
+  task automatic reg_reset_pulse();
+    @(posedge reg_clk);
+    #(phase(10.0));
+    reg_rst_n = 0;
+    reg_req = 0;
+    $display("reg_rst_n asserted at %0d ns", $rtoi($realtime));
+    #40.0;
+    reg_rst_n = 1;
+    reg_release_cycle = reg_cycle;
+  endtask
+
+  // After a core reset every register is back at its reset value. One block of stream 3 and a register read
+  // are offered in the first cycle after the release.
+  task automatic first_cycle_after_core_reset();
+    bit [31:0] data;
+    bit ok;
+    longint release_cycle = core_cycle;
+    void'(make_block(3, 1, rng.range(-64, 64), rng.range(-64, 64), 12));
+    pix_lead = 1;
+    present_now();
+    fork
+      begin
+        reg_access(0, ADDR_ID, 0, data, ok, 1);
+        if (!ok || data != ID_VALUE)
+          bench_error($sformatf("first register read after a core reset returned %08h", data));
+      end
+      begin
+        longint quiet_cycle;
+        while (read_bursts.size() > 0 || write_bursts.size() > 0 || responses.size() > 0)
+          @(posedge core_clk);
+        quiet_cycle = core_cycle > release_cycle ? core_cycle : release_cycle;
+        while (mv_queue.size() > 0 && core_cycle <= quiet_cycle + 17)
+          @(posedge core_clk);
+        if (mv_queue.size() > 0)
+          bench_error("mv_ready did not rise within 16 core cycles of the drain after a core reset");
+      end
+      wait_drain();
+    join
+    pix_lead = 0;
+  endtask
+
+  // RUNS
+
+  task automatic run_workload();
+    int global_x[4] = '{21, -51, 120, -14};
+    int global_y[4] = '{86, 92, 97, 104};
+    frame_job job;
+    real load_start;
+    real load_end;
+    real idle_start;
+    real idle_end;
+    real rate;
+    resident_streams(4'hF, 240, 135, 24);
+    job = new_job(4'hF, MV_GLOBAL, 16, 0, 9);
+    job.global_x = global_x;
+    job.global_y = global_y;
+    jobs.push_back(job);
+    @(posedge core_clk);
+    load_start = $realtime;
+    window_open = 1;
+    gen_enable = 1;
+    wait_core(40000);
+    window_open = 0;
+    load_end = $realtime;
+    stop_sources();
+    wait_drain();
+    wait_core(200);
+    idle_start = $realtime;
+    wait_core(4000);
+    idle_end = $realtime;
+    rate = 4.0 * real'(window_beats) / 40000.0;
+    $display("FIGURE samples_per_cycle %0.3f", rate);
+    $display("FIGURE load_start_ns %0d", $rtoi(load_start));
+    $display("FIGURE load_end_ns %0d", $rtoi(load_end));
+    $display("FIGURE idle_start_ns %0d", $rtoi(idle_start));
+    $display("FIGURE idle_end_ns %0d", $rtoi(idle_end));
+    if (rate < 3.0)
+      bench_error($sformatf("sustained rate %0.3f samples a cycle is below 3.0", rate));
+  endtask
+
+  task automatic check_reset_values();
+    check_identity();
+    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0000_0800, "STATUS after reset");
+    reg_expect(ADDR_GEOMETRY, 32'hFFFF_FFFF, 32'h0087_00F0, "GEOMETRY after reset");
+    reg_expect(ADDR_VALID_CMD, 32'hFFFF_FFFF, 0, "VALID_CMD after reset");
+    for (int s = 0; s < 4; s++) begin
+      reg_expect('h010 + 'h10 * s, 32'hFFFF_FFFF, 0, "BASE_LO after reset");
+      reg_expect('h014 + 'h10 * s, 32'hFFFF_FFFF, s, "BASE_HI after reset");
+      reg_expect('h018 + 'h10 * s, 32'hFFFF_FFFF, 32'h0000_FF18, "STREAM_CFG after reset");
+      reg_expect('h01C + 'h10 * s, 32'hFFFF_FFFF, 32'h0000_FFFF, "FRAME after reset");
+    end
+    for (int i = 0; i < 64; i += 7)
+      reg_expect(ADDR_WEIGHT + 4 * i, 32'hFFFF_FFFF, default_weight(i), "WEIGHT after reset");
+    reg_expect('h050, 32'hFFFF_FFFF, 0, "unmapped address");
+    reg_expect('h0FC, 32'hFFFF_FFFF, 0, "unmapped address");
+    reg_expect('h200, 32'hFFFF_FFFF, 0, "unmapped address");
+  endtask
+
+  task automatic run_smoke_ring();
+    longint unsigned base = 40'h12_3456_7800;
+    check_reset_values();
+    set_geometry(4, 3);
+    set_stream(1, base, 14, 255);
+    reg_write(ADDR_GEOMETRY, 32'hFF03_FF04);
+    reg_expect(ADDR_GEOMETRY, 32'hFFFF_FFFF, 32'h0003_0004, "GEOMETRY with reserved bits written");
+    reg_expect('h020, 32'hFFFF_FFFF, {base[31:8], 8'h00}, "BASE_LO");
+    reg_expect('h024, 32'hFFFF_FFFF, 32'h0000_0012, "BASE_HI");
+    reg_expect('h028, 32'hFFFF_FFFF, 32'h0000_FF0E, "STREAM_CFG");
+    jobs.push_back(new_job(4'b0010, MV_ZERO, 0, 0, 12));
+    jobs.push_back(new_job(4'b0010, MV_ZERO, 0, 0, 8));
+    jobs.push_back(new_job(4'b0010, MV_RANDOM, 128, 0, 10));
+    jobs.push_back(new_job(4'b0010, MV_FIXED, -37, 22, 10));
+    jobs.push_back(new_job(4'b0010, MV_RANDOM, 300, 0, 12));
+    jobs.push_back(new_job(4'b0010, MV_DIVERGENT, 0, 0, 10));
+    gen_enable = 1;
+    wait_drain();
+    reg_expect('h02C, 32'hFFFF_FFFF, 32'h0003_0005, "FRAME after six frames");
+    reg_expect(ADDR_STATUS, 32'h0000_1003, 0, "STATUS after traffic");
+  endtask
+
+  task automatic run_resident_4x();
+    real rate;
+    resident_streams(4'b0001, 8, 4, 16);
+    jobs.push_back(new_job(4'b0001, MV_FIXED, 53, 62, 6));
+    gen_enable = 1;
+    wait_drain();
+    set_frame(0, 0, 1);
+    rate_first_id = next_block_id + 2;
+    rate_last_id = next_block_id + 31;
+    jobs.push_back(new_job(4'b0001, MV_FIXED, 53, 62, 6));
+    wait_drain();
+    rate = 4.0 * real'(rate_beats) / real'(rate_end_cycle - rate_start_cycle + 1);
+    $display("FIGURE resident_samples_per_cycle %0.3f", rate);
+    if (rate_beats != 30 * 96 || rate < 3.9)
+      bench_error($sformatf("resident rate %0.3f samples a cycle over %0d beats, expected at least 3.9", rate,
+                            rate_beats));
+  endtask
+
+  task automatic run_divergent();
+    set_geometry(5, 4);
+    set_stream(0, 40'h20_0000_0000, 15, 255);
+    set_stream(1, 40'h03_FFFF_0000, 15, 255);
+    set_stream(2, 40'hFF_FE00_0000, 20, 160);
+    set_stream(3, 40'h05_0000_0100, 14, 255);
+    set_frame(0, 0, 1);
+    make_resident(0, 0);
+    set_frame(1, 'h7FFF, 1);
+    make_resident(1, 3);
+    set_frame(3, 'hFFFE, 0);
+    load_random_weights();
+    for (int frame = 0; frame < 3; frame++)
+      jobs.push_back(new_job(4'hF, MV_DIVERGENT, 0, 0, 12));
+    gen_enable = 1;
+    wait_drain();
+    reg_expect('h01C, 32'hFFFF_FFFF, 32'h0003_0003, "stream 0 frame");
+    reg_expect('h02C, 32'hFFFF_FFFF, 32'h0003_8002, "stream 1 frame");
+    reg_expect('h03C, 32'hFFFF_FFFF, 32'h0003_0002, "stream 2 frame");
+    reg_expect('h04C, 32'hFFFF_FFFF, 32'h0003_0001, "stream 3 frame after the wrap");
+  endtask
+
+  // The first blocks run without back-pressure, so the run also gives a latency figure.
+  task automatic run_backpressure();
+    bit [31:0] data;
+    resident_streams(4'b0011, 3, 4, 14);
+    set_stream(2, run_base(2), 14, 255);
+    set_stream(3, run_base(3), 14, 255);
+    for (int frame = 0; frame < 3; frame++)
+      jobs.push_back(new_job(4'hF, MV_RANDOM, 160, 0, 9));
+    gen_enable = 1;
+    wait_blocks(8);
+    out_ready_pct = 60;
+    mv_gap_pct = 30;
+    pix_gap_pct = 20;
+    arready_pct = 70;
+    awready_pct = 60;
+    wready_pct = 70;
+    rgap_pct = 30;
+    bgap_pct = 30;
+    read_latency_min = 150;
+    read_latency_max = 350;
+    write_latency_min = 10;
+    write_latency_max = 120;
+    wait_blocks(32);
+
+    // pause every source until the regions stop
+    mv_hold = 1;
+    while (mv_valid)
+      @(posedge core_clk);
+    while (pix_queue.size() > 0 && pix_queue[0].accepted)
+      @(posedge core_clk);
+    pix_hold = 1;
+    while (score_queue.size() > 0)
+      @(posedge core_clk);
+    wait_core(4000);
+    reg_read(ADDR_STATUS, data);
+    $display("status %08h after 4000 idle cycles, %0d descriptors accepted ahead, next block %0s at beat %0d",
+             data, score_queue.size(), pix_queue.size() > 0 ? pix_queue[0].name() : "none",
+             pix_queue.size() > 0 ? pix_queue[0].in_count : 0);
+    if (data[11:8] != 4'b1000)
+      bench_error($sformatf("regions still enabled after 4000 idle cycles (status %08h)", data));
+    wait_core(500);
+    mv_hold = 0;
+    pix_hold = 0;
+
+    // weight table rewritten under traffic
+    wait_blocks(12);
+    for (int i = 0; i < 24; i++)
+      reg_write(ADDR_WEIGHT + 4 * i, (model_weight[i] + 37 + 5 * i) % 128);
+    wait_drain(400000);
+    for (int i = 0; i < 24; i += 5)
+      reg_expect(ADDR_WEIGHT + 4 * i, 32'hFFFF_FFFF, model_weight[i], "weight after the rewrite");
+  endtask
+
+  task automatic run_axi_error();
+    resident_streams(4'b0011, 4, 3, 14);
+    rresp_error_pct = 25;
+    bresp_error_pct = 25;
+    jobs.push_back(new_job(4'b0011, MV_RANDOM, 100, 0, 10));
+    gen_enable = 1;
+    wait_drain();
+    $display("error responses taken: %0d read beats, %0d write responses", read_errors_taken, write_errors_taken);
+    if (read_errors_taken == 0 || write_errors_taken == 0)
+      bench_error("no error response reached the block");
+    reg_expect(ADDR_STATUS, 32'h3, 32'h3, "sticky error bits");
+    reg_write(ADDR_STATUS, 32'h3);
+    reg_expect(ADDR_STATUS, 32'h3, 32'h0, "error bits after clearing");
+
+    rresp_error_pct = 0;
+    bresp_error_pct = 0;
+    jobs.push_back(new_job(4'b0011, MV_RANDOM, 100, 0, 10));
+    wait_drain();
+    reg_expect(ADDR_STATUS, 32'h3, 32'h0, "error bits after clean traffic");
+
+    rresp_error_pct = 30;
+    jobs.push_back(new_job(4'b0011, MV_RANDOM, 100, 0, 10));
+    wait_drain();
+    rresp_error_pct = 0;
+    reg_expect(ADDR_STATUS, 32'h3, 32'h1, "read error bit alone");
+    reg_write(ADDR_STATUS, 32'h2);
+    reg_expect(ADDR_STATUS, 32'h3, 32'h1, "read error bit after clearing the other");
+    reg_write(ADDR_STATUS, 32'h1);
+    reg_expect(ADDR_STATUS, 32'h3, 32'h0, "read error bit cleared");
+
+    bresp_error_pct = 30;
+    jobs.push_back(new_job(4'b0011, MV_RANDOM, 100, 0, 10));
+    wait_drain();
+    bresp_error_pct = 0;
+    reg_expect(ADDR_STATUS, 32'h3, 32'h2, "write error bit alone");
+    reg_write(ADDR_STATUS, 32'h0);
+    reg_expect(ADDR_STATUS, 32'h3, 32'h2, "write error bit after writing zero");
+    reg_write(ADDR_STATUS, 32'h2);
+    reg_expect(ADDR_STATUS, 32'h3, 32'h0, "write error bit cleared");
+  endtask
+
+  task automatic wait_read_beat(int beat);
+    int waited = 0;
+    forever begin
+      @(posedge fab_clk);
+      #0.01;
+      if (last_r_fab_cycle == fab_cycle && last_r_beat == beat)
+        return;
+      if (++waited > 100000)
+        bench_fatal($sformatf("no read beat %0d came", beat));
+    end
+  endtask
+
+  task automatic wait_write_beat(int beat);
+    int waited = 0;
+    forever begin
+      @(posedge fab_clk);
+      #0.01;
+      if (last_w_fab_cycle == fab_cycle && last_w_beat == beat && last_w_length == 16)
+        return;
+      if (++waited > 100000)
+        bench_fatal($sformatf("no write beat %0d came", beat));
+    end
+  endtask
+
+  // Core reset in each cycle of a 16-beat R burst, then of a W burst.
+  task automatic run_core_reset();
+    for (int trial = 0; trial < 32; trial++) begin
+      resident_streams(4'b0011, 4, 3, 14);
+      jobs.push_back(new_job(4'b0011, MV_RANDOM, 200, 0, 10));
+      gen_enable = 1;
+      if (trial < 16)
+        wait_read_beat(trial);
+      else
+        wait_write_beat(trial - 16);
+      #(phase(1.25));
+      core_rst_n = 0;
+      note_core_reset();
+      #8.0;
+      core_rst_n = 1;
+      core_release_cycle = core_cycle;
+      first_cycle_after_core_reset();
+    end
+    resident_streams(4'b0011, 4, 3, 14);
+    jobs.push_back(new_job(4'b0011, MV_RANDOM, 200, 0, 10));
+    jobs.push_back(new_job(4'b0011, MV_RANDOM, 200, 0, 10));
+    gen_enable = 1;
+    wait_drain();
+  endtask
+
+  // Waits for a read burst (reads = 1) or a write burst or response (reads = 0) in flight.
+  task automatic wait_memory_busy(bit reads);
+    int waited = 0;
+    while (reads ? read_bursts.size() == 0 : write_bursts.size() == 0 && responses.size() == 0) begin
+      @(posedge fab_clk);
+      if (++waited > 20000)
+        bench_fatal(reads ? "no read burst in flight to reset under" : "no write burst in flight to reset under");
+    end
+  endtask
+
+  task automatic run_fab_reset();
+    bit [31:0] data;
+    resident_streams(4'hF, 4, 3, 14);
+
+    // a block waiting for its fill
+    jobs.push_back(new_job(4'hF, MV_RANDOM, 200, 0, 10));
+    gen_enable = 1;
+    wait_blocks(16);
+    wait_memory_busy(1);
+    fab_reset_pulse();
+    wait_drain();
+    jobs.push_back(new_job(4'hF, MV_RANDOM, 200, 0, 10));
+    jobs.push_back(new_job(4'hF, MV_RANDOM, 200, 0, 10));
+    wait_blocks(64);
+
+    // a write-back in flight
+    wait_memory_busy(0);
+    fab_reset_pulse();
+    wait_drain();
+    jobs.push_back(new_job(4'hF, MV_RANDOM, 200, 0, 10));
+    jobs.push_back(new_job(4'hF, MV_RANDOM, 200, 0, 10));
+    wait_drain();
+
+    // a long reset, seen in STATUS
+    @(posedge fab_clk);
+    fab_rst_n = 0;
+    note_fab_reset();
+    #100.0;
+    reg_read(ADDR_STATUS, data);
+    if (!data[12])
+      bench_error($sformatf("STATUS[12] is clear during a fab reset (%08h)", data));
+    fab_rst_n = 1;
+    fab_release_cycle = fab_cycle;
+    wait_core(200);
+    reg_expect(ADDR_STATUS, 32'h0000_1000, 0, "fab side out of reset");
+    jobs.push_back(new_job(4'hF, MV_RANDOM, 200, 0, 10));
+    jobs.push_back(new_job(4'hF, MV_RANDOM, 200, 0, 10));
+    wait_drain();
+  endtask
+
+  task automatic reg_reset_trial(int trial);
+    bit [31:0] data;
+    bit ok;
+    int entry = 40 + trial;
+    int value = rng.range(0, 127);
+    fork
+      begin
+        if (trial == 3)
+          reg_access(1, ADDR_WEIGHT + 12, model_weight[3], data, ok);
+        else if (trial != 4)
+          reg_access(0, ADDR_GEOMETRY, 0, data, ok);
+      end
+      begin
+        case (trial)
+          0, 3: begin
+            wait (reg_req);
+            @(posedge reg_clk);
+          end
+          1: wait (reg_ack);
+          2: begin
+            wait (reg_ack);
+            wait (!reg_req);
+          end
+          default: @(posedge reg_clk);
+        endcase
+        reg_reset_pulse();
+      end
+    join
+    reg_access(0, ADDR_ID, 0, data, ok, 1);
+    if (!ok || data != ID_VALUE)
+      bench_error($sformatf("first register read after reg reset %0d returned %08h", trial, data));
+    reg_write(ADDR_WEIGHT + 4 * entry, value);
+    reg_expect(ADDR_WEIGHT + 4 * entry, 32'hFFFF_FFFF, value, "weight written after a reg reset");
+    reg_expect(ADDR_GEOMETRY, 32'hFFFF_FFFF, 32'h0003_0004, "geometry kept over a reg reset");
+  endtask
+
+  task automatic run_reg_reset();
+    resident_streams(4'b0011, 4, 3, 14);
+    for (int frame = 0; frame < 3; frame++)
+      jobs.push_back(new_job(4'b0011, MV_RANDOM, 100, 0, 5));
+    gen_enable = 1;
+    for (int trial = 0; trial < 5; trial++) begin
+      wait_core(rng.range(100, 600));
+      reg_reset_trial(trial);
+    end
+    wait_drain();
+  endtask
+
+  // Every region is stopped 32 core cycles after the last transfer, so from trial 33 on the first edge after
+  // the valids rise must not take them.
+  task automatic run_wake();
+    bit [31:0] data;
+    int delays[$];
+    resident_streams(4'hF, 4, 3, 14);
+    jobs.push_back(new_job(4'hF, MV_RANDOM, 64, 0, 10));
+    gen_enable = 1;
+    wait_drain();
+    gen_enable = 0;
+    wait_core(100);
+    reg_read(ADDR_STATUS, data);
+    $display("status with every stream idle %08h", data);
+    if (data[11:8] != 4'b1000)
+      bench_error($sformatf("regions still enabled with every stream idle (status %08h)", data));
+
+    // a request on every port in each cycle after the traffic ends
+    for (int delay = 0; delay < 40; delay++)
+      delays.push_back(delay);
+    delays.push_back(64);
+    delays.push_back(200);
+    foreach (delays[trial]) begin
+      int s = trial & 3;
+      bit ok;
+      wait_core(delays[trial]);
+      void'(make_block(s, model_count[s] == model_width * model_height, rng.range(-64, 64), rng.range(-64, 64),
+                       rng.range(0, 10)));
+      pix_lead = 1;
+      #0.1;
+      present_now();
+      if (delays[trial] > 32)
+        wake_guard_cycle = core_cycle + 1;
+      fork
+        begin
+          reg_access(0, ADDR_ID, 0, data, ok, 1);
+          if (!ok || data != ID_VALUE)
+            bench_error($sformatf("register read on wake returned %08h", data));
+        end
+        wait_drain();
+      join
+      pix_lead = 0;
+    end
+
+    // pixels long after their descriptors
+    for (int trial = 0; trial < 3; trial++) begin
+      pix_hold = 1;
+      for (int s = 0; s < 4; s++)
+        void'(make_block(s, model_count[s] == model_width * model_height, rng.range(-64, 64), rng.range(-64, 64), 6));
+      while (mv_queue.size() > 0)
+        @(posedge core_clk);
+      wait_core(5000);
+      reg_read(ADDR_STATUS, data);
+      $display("status %08h with %0d descriptors waiting for their pixels", data, score_queue.size());
+      pix_hold = 0;
+      wait_drain();
+    end
+  endtask
+
+  task automatic run_resets_random();
+    int kinds[$] = '{0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3};
+    out_ready_pct = 85;
+    arready_pct = 85;
+    awready_pct = 85;
+    wready_pct = 85;
+    mv_gap_pct = 10;
+    pix_gap_pct = 10;
+    for (int i = kinds.size() - 1; i > 0; i--) begin
+      int j = rng.range(0, i);
+      int swap = kinds[i];
+      kinds[i] = kinds[j];
+      kinds[j] = swap;
+    end
+    resident_streams(4'b0111, 4, 3, 14);
+    gen_enable = 1;
+    foreach (kinds[event_index]) begin
+      int kind = kinds[event_index];
+      bit [31:0] data;
+      bit ok;
+      while (jobs.size() < 2)
+        jobs.push_back(new_job(4'b0111, MV_RANDOM, 200, 0, 10));
+      gen_enable = 1;
+      wait_core(rng.range(300, 2500));
+      case (kind)
+        0: core_reset_pulse();
+        1: fab_reset_pulse();
+        2: fork
+          reg_access(0, ADDR_STATUS, 0, data, ok);
+          reg_reset_pulse();
+        join
+        default: begin
+          @(posedge core_clk);
+          #(phase(core_period));
+          core_rst_n = 0;
+          fab_rst_n = 0;
+          reg_rst_n = 0;
+          reg_req = 0;
+          note_core_reset();
+          note_fab_reset();
+          #8.0;
+          core_rst_n = 1;
+          fab_rst_n = 1;
+          core_release_cycle = core_cycle;
+          fab_release_cycle = fab_cycle;
+          #32.0;
+          reg_rst_n = 1;
+          reg_release_cycle = reg_cycle;
+        end
+      endcase
+      if (kind == 0 || kind == 3) begin
+        first_cycle_after_core_reset();
+        resident_streams(4'b0111, 4, 3, 14);
+      end else if (kind == 2) begin
+        reg_access(0, ADDR_ID, 0, data, ok, 1);
+        if (!ok || data != ID_VALUE)
+          bench_error($sformatf("first register read after a reg reset returned %08h", data));
+      end
+    end
+    jobs.push_back(new_job(4'b0111, MV_RANDOM, 200, 0, 10));
+    jobs.push_back(new_job(4'b0111, MV_RANDOM, 200, 0, 10));
+    gen_enable = 1;
+    wait_drain();
+  endtask
+
+  // MAIN
+
+  initial begin
+    int seed = 1;
+    real limit_ns;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("seed=%d", seed));
+    for (int i = 0; i < test_name.len(); i++)
+      seed = seed * 31 + test_name[i];
+    rng = new(longint'(seed));
+    memory = new;
+    model_reset();
+    memory_reset();
+    for (int i = 0; i < 16; i++)
+      resident[i] = 0;
+    limit_ns = test_name == "workload" ? 150000.0 : 400000.0;
+    fork
+      begin
+        #(limit_ns);
+        bench_fatal($sformatf("watchdog: %s still running after %0d ns", test_name, $rtoi(limit_ns)));
+      end
+    join_none
+
+    // The resets fall after time zero, so the asynchronous assert acts on a random start state.
+    #0.1;
+    core_rst_n = 0;
+    fab_rst_n = 0;
+    reg_rst_n = 0;
+    #20.2;
+    core_rst_n = 1;
+    fab_rst_n = 1;
+    core_release_cycle = core_cycle;
+    fab_release_cycle = fab_cycle;
+    #30.0;
+    reg_rst_n = 1;
+    reg_release_cycle = reg_cycle;
+    wait_core(20);
+
+    case (test_name)
+      "workload": run_workload();
+      "smoke_ring": run_smoke_ring();
+      "resident_4x": run_resident_4x();
+      "divergent": run_divergent();
+      "backpressure": run_backpressure();
+      "axi_error": run_axi_error();
+      "core_reset": run_core_reset();
+      "fab_reset": run_fab_reset();
+      "reg_reset": run_reg_reset();
+      "wake": run_wake();
+      "resets_random": run_resets_random();
+      default: bench_fatal($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    wait_core(50);
+    if (!drained())
+      bench_error("traffic left over at the end of the run");
+    if (latency_count == 0)
+      bench_error("no output beat was measured for latency");
+    if (latency_max > 40)
+      bench_error($sformatf("resident latency %0d cycles is above 40", latency_max));
+    $display("%0d blocks checked, %0d reads, %0d writes, %0d core cycles", blocks_done, reads_issued, writes_issued,
+             core_cycle);
+    print_figures();
+    if (error_count > 0)
+      $display("BENCH FAIL %0d errors, %0d blocks mismatched", error_count, mismatch_blocks);
+    else
+      $display("BENCH PASS");
+    $finish(0);
+  end
+
+  // CLOCKS
+  initial forever #(core_period / 2.0) core_clk = ~core_clk;
+  initial begin
+    #0.31;
+    forever #0.625 fab_clk = ~fab_clk;
+  end
+  initial begin
+    #1.7;
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+endmodule
