@@ -31,7 +31,6 @@ module axi_bridge (
   output logic [1:0]   b_resp,
   output logic         r_fifo_nonempty,
   output logic         b_fifo_nonempty,
-  output logic         fab_reset_core,        // fab side in reset, seen in core_clk
 
   // FABRIC SIDE
   input  logic         fab_clk,
@@ -76,7 +75,6 @@ module axi_bridge (
 
   // CROSS-DOMAIN RESETS
   logic core_rst_n_at_fab;
-  logic fab_rst_n_at_core;
   logic draining;                                 // core side in reset, seen in fab_clk
 
   reset_sync u_core_reset_at_fab (
@@ -86,15 +84,7 @@ module axi_bridge (
     .rst_n_out (core_rst_n_at_fab)
   );
 
-  reset_sync u_fab_reset_at_core (
-    .clk       (core_clk),
-    .rst_n     (fab_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (fab_rst_n_at_core)
-  );
-
   assign draining = ~core_rst_n_at_fab;
-  assign fab_reset_core = ~fab_rst_n_at_core;
 
   // FABRIC CLOCK GATE
   // The gated branch carries every fab flop except the FIFO pointer synchronizers, the reset

@@ -30,7 +30,9 @@ module ref_reader #(
   output logic [3:0]           rd_way,
   output logic [31:0]          rd_addr,
   input  logic [511:0]         rd_data,
-  input  logic                 fill_urgent,
+  input  logic                 fill_write_valid,
+  input  logic [1:0]           fill_write_bank,
+  input  logic                 fill_write_way,
   output logic                 tk_release,
 
   // REFERENCE SAMPLES TO THE LANES
@@ -296,19 +298,22 @@ module ref_reader #(
   logic [31:0]       rs_data;
   logic [1:0]        rs_frac_x;
   logic [1:0]        rs_frac_y;
-  logic [3:0]        rs_bank_en;
   logic [1:0][4:0][1:0] rs_sample_bank;
   logic [3:0]        rs_byte [5];
 
+  // The read port is driven straight from these flops, so they are cleared whenever no read is wanted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rs_valid <= 1'b0;
       rs_use <= 1'b0;
+      rd_en <= '0;
     end else if (advance) begin
       rs_valid <= b_valid;
       rs_use <= b_use && !fab_reset_core;
+      rd_en <= bank_en & {4{b_valid && !fab_reset_core}};
     end else if (fab_reset_core) begin
       rs_use <= 1'b0;
+      rd_en <= '0;
     end
   end
 
@@ -319,7 +324,6 @@ module ref_reader #(
       rs_data <= '0;
       rs_frac_x <= '0;
       rs_frac_y <= '0;
-      rs_bank_en <= '0;
       rd_way <= '0;
       rd_addr <= '0;
       rs_sample_bank <= '0;
@@ -330,7 +334,6 @@ module ref_reader #(
       rs_data <= b_data;
       rs_frac_x <= b_frac_x;
       rs_frac_y <= b_frac_y;
-      rs_bank_en <= bank_en;
       rd_way <= bank_way;
       for (int b = 0; b < 4; b++) begin
         rd_addr[8*b +: 8] <= bank_addr[b];
@@ -342,16 +345,18 @@ module ref_reader #(
 
   // ISSUE AND CREDITS
   // Every beat takes a credit, because pass-through beats also occupy the lanes' hold buffers.
+  // A fill write takes its macro from a read in the same cycle, so a beat that reads that macro stays and retries.
   logic       read_needed;
+  logic       read_blocked;
   logic       credit;
   logic [4:0] credit_used;
   logic [4:0] credit_next;
   logic [4:0] pop_count;
 
   assign read_needed = rs_use && !fab_reset_core;
-  assign go = rs_valid && credit && (!read_needed || !fill_urgent);
+  assign read_blocked = fill_write_valid && rd_en[fill_write_bank] && (rd_way[fill_write_bank] == fill_write_way);
+  assign go = rs_valid && credit && (!read_needed || !read_blocked);
   assign advance = !rs_valid || go;
-  assign rd_en = rs_bank_en & {4{rs_valid && read_needed && credit && !fill_urgent}};
 
   always_comb begin
     pop_count = '0;

@@ -32,7 +32,9 @@ module tile_cache (
   input  logic [3:0]   rd_way,
   input  logic [31:0]  rd_addr,
   output logic [511:0] rd_data,
-  output logic         fill_urgent,
+  output logic         fill_write_valid,
+  output logic [1:0]   fill_write_bank,
+  output logic         fill_write_way,
 
   // MISSES
   output logic         mq_valid,
@@ -114,15 +116,23 @@ module tile_cache (
 
   logic [7:0]   read_busy;          // index {bank, way}
   logic [2:0]   fill_macro [8];
-  logic [7:0]   fill_writable;
+  logic [7:0]   fill_free;
+  logic [7:0]   fill_oldest;
+  logic [7:0]   fill_free_oldest;
   logic [7:0]   fill_pick;
-  logic         write_any;
-  logic [2:0]   write_macro;
-  logic [7:0]   write_addr;
-  logic [127:0] write_data;
-  logic [3:0]   write_entry;
+  logic         fill_load;
+  logic [2:0]   pick_macro;
+  logic [7:0]   pick_addr;
+  logic [127:0] pick_data;
+  logic [3:0]   pick_entry;
   logic [2:0]   insert_index;
   logic         insert;
+
+  // FILL WRITE STAGE
+  logic [7:0]   fill_write_select;  // one-hot {bank, way}
+  logic [7:0]   fill_write_addr;
+  logic [127:0] fill_write_data;
+  logic [3:0]   fill_write_entry;
 
   // DATA MACROS
   logic [7:0]   data_ce;
@@ -286,6 +296,7 @@ module tile_cache (
   end
 
   // FILL BUFFER SELECT
+  // The pick for the next cycle avoids the macros read in this cycle, because consecutive beats mostly read the same macros.
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
@@ -298,29 +309,33 @@ module tile_cache (
   always_comb begin
     for (int entry = 0; entry < 8; entry++) begin
       fill_macro[entry] = {fill_row[entry][1] ^ fill_set[entry][3], fill_row[entry][0], fill_way[entry]};
-      fill_writable[entry] = fill_valid[entry] && !read_busy[fill_macro[entry]];
+      fill_free[entry] = fill_valid[entry] && !read_busy[fill_macro[entry]];
     end
   end
 
-  // Oldest writable entry wins, so no beat waits behind younger ones.
   always_comb begin
-    for (int entry = 0; entry < 8; entry++)
-      fill_pick[entry] = fill_writable[entry] && ((fill_writable & fill_older[entry]) == 8'd0);
+    for (int entry = 0; entry < 8; entry++) begin
+      fill_oldest[entry] = fill_valid[entry] && ((fill_valid & fill_older[entry]) == 8'd0);
+      fill_free_oldest[entry] = fill_free[entry] && ((fill_free & fill_older[entry]) == 8'd0);
+    end
   end
 
-  assign write_any = fill_writable != 8'd0;
+  // A fill into a macro that the lanes are reading costs them a cycle, so such an entry is forced
+  // only once the buffer is full. Otherwise it waits for its macro to fall idle.
+  assign fill_load = (fill_free != 8'd0) || (fill_valid == 8'hff);
+  assign fill_pick = (fill_free != 8'd0) ? fill_free_oldest : (fill_valid == 8'hff) ? fill_oldest : 8'd0;
 
   always_comb begin
-    write_macro = 3'd0;
-    write_addr = 8'd0;
-    write_data = 128'd0;
-    write_entry = 4'd0;
+    pick_macro = 3'd0;
+    pick_addr = 8'd0;
+    pick_data = 128'd0;
+    pick_entry = 4'd0;
     for (int entry = 0; entry < 8; entry++) begin
       if (fill_pick[entry]) begin
-        write_macro = write_macro | fill_macro[entry];
-        write_addr = write_addr | {fill_set[entry], fill_row[entry][3:2]};
-        write_data = write_data | fill_data[entry];
-        write_entry = write_entry | fill_entry[entry];
+        pick_macro = pick_macro | fill_macro[entry];
+        pick_addr = pick_addr | {fill_set[entry], fill_row[entry][3:2]};
+        pick_data = pick_data | fill_data[entry];
+        pick_entry = pick_entry | fill_entry[entry];
       end
     end
   end
@@ -368,25 +383,50 @@ module tile_cache (
     end
   end
 
+  // FILL WRITE STAGE
+  // The stage writes in the cycle after it loads, whatever the reader does, so the macro pins see only flops and a 2:1 mux.
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || fab_reset_core) begin
+      fill_write_valid <= 1'b0;
+      fill_write_bank <= 2'd0;
+      fill_write_way <= 1'b0;
+      fill_write_select <= 8'd0;
+      fill_write_addr <= 8'd0;
+      fill_write_data <= 128'd0;
+      fill_write_entry <= 4'd0;
+    end else begin
+      fill_write_valid <= fill_load;
+      for (int macro = 0; macro < 8; macro++)
+        fill_write_select[macro] <= fill_load && (pick_macro == macro[2:0]);
+      if (fill_load) begin
+        fill_write_bank <= pick_macro[2:1];
+        fill_write_way <= pick_macro[0];
+        fill_write_addr <= pick_addr;
+        fill_write_data <= pick_data;
+        fill_write_entry <= pick_entry;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || fab_reset_core) begin
       fw_valid <= 1'b0;
       fw_entry <= 4'd0;
-      fill_urgent <= 1'b0;
     end else begin
-      fw_valid <= write_any;
-      fw_entry <= write_entry;
-      fill_urgent <= (fill_valid == 8'hff) && !write_any;
+      fw_valid <= fill_write_valid;
+      fw_entry <= fill_write_entry;
     end
   end
 
   // DATA MACROS
+  // A fill write takes its macro from a read of the same cycle. The reader sees the write stage and retries that beat.
 
   always_comb begin
     for (int macro = 0; macro < 8; macro++) begin
-      data_we[macro] = write_any && (write_macro == macro[2:0]);
-      data_ce[macro] = read_busy[macro] || data_we[macro];
-      data_addr[macro] = read_busy[macro] ? rd_addr[8 * (macro / 2) +: 8] : write_addr;
+      data_we[macro] = fill_write_select[macro];
+      data_ce[macro] = read_busy[macro] || fill_write_select[macro];
+      data_addr[macro] = fill_write_select[macro] ? fill_write_addr : rd_addr[8 * (macro / 2) +: 8];
     end
   end
 
@@ -396,7 +436,7 @@ module tile_cache (
       .ce    (data_ce[macro]),
       .we    (data_we[macro]),
       .addr  (data_addr[macro]),
-      .wdata (write_data),
+      .wdata (fill_write_data),
       .rdata (data_rdata[macro])
     );
   end
@@ -415,16 +455,13 @@ module tile_cache (
 
   // BUSY
 
-  assign busy = s1_valid || s2_valid || lookup_wait || (fill_valid != 8'd0) || fw_valid || fill_urgent;
+  assign busy = s1_valid || s2_valid || lookup_wait || (fill_valid != 8'd0) || fill_write_valid || fw_valid;
 
   // ASSERTIONS
 
-  for (genvar macro = 0; macro < 8; macro++) begin : g_check_data
-    assert property (@(posedge clk) disable iff (!rst_n) !(read_busy[macro] && data_we[macro]));
-  end
-
   assert property (@(posedge clk) disable iff (!rst_n) !(lookup_start && (tag_we != 2'b00)));
   assert property (@(posedge clk) disable iff (!rst_n) (fill_pick & (fill_pick - 8'd1)) == 8'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) !fill_load || fill_pick != 8'd0);
   assign s2_pins = line_pins[{s2_set, s2_way}];
   assign unpin_pins = line_pins[{up_set, up_way}];
 

@@ -155,6 +155,15 @@ module tnr_top #(
     .q     (fab_quiet_core)
   );
 
+  // The fab reset reaches core logic as data, so it passes a two-flop synchronizer. It is reset
+  // by the core reset synchronizer alone, not by the hold below, which waits on it.
+  sync_bit u_fab_reset_seen (
+    .clk   (core_clk_root),
+    .rst_n (core_rst_n_sync),
+    .d     (~fab_rst_n_sync),
+    .q     (fab_reset_core)
+  );
+
   always_ff @(posedge core_clk_root) begin
     if (!core_rst_n_sync) begin
       core_release <= 1'b0;
@@ -296,7 +305,6 @@ module tnr_top #(
     .b_resp          (ab_b_resp),
     .r_fifo_nonempty (ab_r_fifo_nonempty),
     .b_fifo_nonempty (ab_b_fifo_nonempty),
-    .fab_reset_core  (fab_reset_core),
     .fab_clk         (fab_clk_root),
     .fab_rst_n       (fab_rst_n_sync),
     .fab_quiet       (fab_quiet),
@@ -364,7 +372,9 @@ module tnr_top #(
   logic [23:0]  fc_tk_cset;
   logic [3:0]   fc_tk_cway;
   logic [511:0] fc_rd_data;
-  logic         fc_fill_urgent;
+  logic         fc_fill_write_valid;
+  logic [1:0]   fc_fill_write_bank;
+  logic         fc_fill_write_way;
   logic         fc_st_rerr;
 
   logic         bl_tk_ready;
@@ -544,7 +554,9 @@ module tnr_top #(
     .rd_way         (bl_rd_way),
     .rd_addr        (bl_rd_addr),
     .rd_data        (fc_rd_data),
-    .fill_urgent    (fc_fill_urgent),
+    .fill_write_valid (fc_fill_write_valid),
+    .fill_write_bank  (fc_fill_write_bank),
+    .fill_write_way   (fc_fill_write_way),
     .mq_valid       (fc_mq_valid),
     .mq_ready       (fc_mq_ready),
     .mq_stream      (fc_mq_stream),
@@ -726,7 +738,9 @@ module tnr_top #(
     .rd_way         (bl_rd_way),
     .rd_addr        (bl_rd_addr),
     .rd_data        (fc_rd_data),
-    .fill_urgent    (fc_fill_urgent),
+    .fill_write_valid (fc_fill_write_valid),
+    .fill_write_bank  (fc_fill_write_bank),
+    .fill_write_way   (fc_fill_write_way),
     .tk_release     (bl_tk_release),
     .ref_valid      (bl_ref_valid),
     .ref_row0       (bl_ref_row0),
