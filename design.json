@@ -85,7 +85,8 @@
       "+test=fab_reset",
       "+test=reg_reset",
       "+test=wake",
-      "+test=resets_random"
+      "+test=resets_random",
+      "+test=protocol_cases"
     ]
   },
   "spec": "doc/spec.rst",

@@ -84,6 +84,7 @@ package tnr_bench_pkg;
     int frame_number;              // F after this frame's start
     int write_slot;
     int read_slot;
+    int reference_seq;             // frame_seq of the frame that last wrote the read slot
     bit use_ref;
     bit use_ref_either;            // frame may run with or without reference
     int width;                     // geometry in blocks
@@ -141,6 +142,7 @@ package tnr_bench_pkg;
     bit chroma;
     bit checked;                   // data is compared with the block output
     bit zero_strobe;
+    bit old;                       // accepted before a core reset
     longint due;
     int response;
   endclass
@@ -152,6 +154,8 @@ package tnr_bench_pkg;
     int beat;
     bit error;
     int error_code;
+    bit old;                       // accepted before a core reset
+    bit stale;                     // answered after the fab reset that abandoned it
   endclass
 
   class write_expect;
@@ -171,6 +175,7 @@ package tnr_bench_pkg;
     int global_y[4];
     int local_range;
     int noise_limit;
+    int offset;                    // added to every input sample
     int index;
     int turn;
   endclass
@@ -186,6 +191,8 @@ package tnr_bench_pkg;
     int height;
     longint unsigned luma_plane;
     longint unsigned chroma_plane;
+    int writers[$];                // frames whose output the readers expect
+    bit resident_ok;               // some reader's slot was marked by VALID_CMD
   endclass
 
   // REFERENCE MODEL
