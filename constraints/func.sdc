@@ -13,8 +13,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Functional mode: the clock muxes pass the functional clocks and every scan flop takes its D input.
+# Functional mode: the clock muxes pass the functional clocks and the reset synchronizers are used.
 set_case_analysis 0 [get_ports test_mode]
+# Every scan flop takes its functional input and the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 
 # ON-CHIP VARIATION
@@ -80,9 +81,3 @@ foreach from {core_clk fab_clk reg_clk} {
 set resets [get_ports {core_rst_n fab_rst_n reg_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
-
-# SCAN PORTS
-# Scan data moves only in shift mode. With scan_en held at 0 no flop takes scan_in, and scan_out
-# carries no functional data, so both are cut in this mode and timed in shift mode.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]

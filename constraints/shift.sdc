@@ -9,7 +9,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
+# Shift mode selects scan_clk in every clock mux and the scan input of every flop.
 set_case_analysis 1 [get_ports test_mode]
+# Every flop shifts, and every clock gate passes the clock through its test enable.
 set_case_analysis 1 [get_ports scan_en]
 
 # ON-CHIP VARIATION
