@@ -1,0 +1,139 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include flow/settings.mk
+
+export BUILD_DIR ?= build/tnr$(if $(filter-out 4,$(LANES)),_lanes$(LANES))
+export SDC_FILE ?= constraints/func.sdc
+REPORTS := $(BUILD_DIR)/reports
+LOGS := $(BUILD_DIR)/logs
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+LAYOUT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef $(addsuffix .lef,$(MACRO_MASTERS)))
+
+# STAGE INPUTS
+LOADER := flow/libraries.tcl
+SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl
+SYNTH_SETTINGS := PLATFORM_DIR TOP LANES SYNTH_VT SYNTH_CORNER SYNTH_PERIOD_PS SYNTH_DONT_USE SYNTH_ADDER_MAP MACRO_MASTERS
+FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(SDC_FILE) $(LOADER) flow/floorplan.tcl flow/pin_order.tcl
+FLOORPLAN_SETTINGS := PLATFORM_DIR CORE_UTIL CORE_ASPECT DIE_MARGIN MACRO_CHANNEL MACRO_CHANNEL_MIN MACRO_PAIR_GAP \
+  MACRO_HALO TAG_GAP TAP_CELL TAP_DISTANCE PIN_LAYER_SOUTH PIN_LAYER_WEST CLOCK_PIN_GAP MACRO_ROW TAG_MACROS
+PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(LOADER) flow/pdn.tcl
+PDN_SETTINGS := PDN_RAIL_WIDTH PDN_M5_WIDTH PDN_M5_PITCH PDN_MACRO_HALO MACRO_MASTERS PDN_MESH_LAYERS PDN_MESH_WIDTH PDN_MESH_SPACING \
+  PDN_MESH_PITCH PDN_M8_RES PDN_M9_RES
+SCAN_INPUTS := $(BUILD_DIR)/3_pdn.odb $(LOADER) flow/scan.tcl
+SCAN_SETTINGS := SCAN_ENABLE_PORT SYNTH_VT
+PLACE_INPUTS := $(BUILD_DIR)/3_scan.odb $(SDC_FILE) $(LOADER) flow/place.tcl flow/layout_image.py
+PLACE_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY ROUTABILITY_DRIVEN TIMING_DRIVEN DERATE MACRO_DERATE \
+  PDN_M8_RES PDN_M9_RES MACRO_MASTERS SYNTH_VT PLACE_DONT_USE PORT_BUFFER PLACE_REPAIR_TIMING PLACE_GLOBAL_ROUTE \
+  CONGESTION_FANOUT_LIMIT
+
+# Comments at the end of a setting leave trailing blanks in its value.
+$(foreach v,THREADS BUILD_DIR SDC_FILE $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) \
+  $(PLACE_SETTINGS),$(eval $(v) := $(strip $($(v)))))
+
+# A stage's hash covers the content of its inputs and its settings. The file is rewritten only when
+# the hash changes, so a stage reruns on a real change and never on a touched date.
+define stage_hash
+@mkdir -p $(REPORTS) $(LOGS)
+@{ sha256sum $(1); $(foreach v,$(2),echo '$(v)=$($(v))';) } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one step with its output in the log folder and its runtime beside it.
+define run_step
+@echo "$(1): running, log in $(LOGS)/$(1).log"
+@/usr/bin/time -f '$(1) %e s, %M kB' -o $(LOGS)/$(1).time $(2) > $(LOGS)/$(1).log 2>&1 \
+  || { tail -n 30 $(LOGS)/$(1).log; echo "$(1): FAILED"; exit 1; }
+@cat $(LOGS)/$(1).time
+endef
+
+.PHONY: all synth floorplan pdn scan place cts route final signoff views model clean \
+  check-floorplan check-floorplan-fault ci-function ci-early FORCE
+
+all: place
+
+# SYNTHESIS
+synth: $(BUILD_DIR)/1_synth.v
+
+$(BUILD_DIR)/.synth.sha: FORCE
+	$(call stage_hash,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/.synth.sha
+	$(call run_step,1_synth,yosys -c flow/synth.tcl)
+
+# FLOORPLAN
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+
+$(BUILD_DIR)/.floorplan.sha: FORCE $(BUILD_DIR)/1_synth.v
+	$(call stage_hash,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/.floorplan.sha
+	$(call run_step,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+# POWER GRID
+pdn: $(BUILD_DIR)/3_pdn.odb
+
+$(BUILD_DIR)/.pdn.sha: FORCE $(BUILD_DIR)/2_floorplan.odb
+	$(call stage_hash,$(PDN_INPUTS),$(PDN_SETTINGS))
+
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/.pdn.sha
+	$(call run_step,3_pdn,$(OPENROAD) flow/pdn.tcl)
+
+# SCAN SWAP
+scan: $(BUILD_DIR)/3_scan.odb
+
+$(BUILD_DIR)/.scan.sha: FORCE $(BUILD_DIR)/3_pdn.odb
+	$(call stage_hash,$(SCAN_INPUTS),$(SCAN_SETTINGS))
+
+$(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/.scan.sha
+	$(call run_step,3_scan,$(OPENROAD) flow/scan.tcl)
+
+# PLACEMENT
+place: $(BUILD_DIR)/4_place.odb
+
+$(BUILD_DIR)/.place.sha: FORCE $(BUILD_DIR)/3_scan.odb
+	$(call stage_hash,$(PLACE_INPUTS),$(PLACE_SETTINGS))
+
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/.place.sha
+	$(call run_step,4_place,$(OPENROAD) flow/place.tcl)
+	$(call run_step,4_place_image,klayout -b -r flow/layout_image.py -rd def_file=$(BUILD_DIR)/4_place.def \
+	  -rd lef_files="$(LAYOUT_LEFS)" -rd image=$(REPORTS)/4_place.png -rd width=800)
+
+# LATER STAGES
+cts route final signoff views:
+	@echo "$@: this stage is not written yet"
+	@exit 1
+
+# CHECKS
+check-floorplan: $(BUILD_DIR)/4_place.odb
+	CHECK_DB=$(BUILD_DIR)/4_place.odb CHECK_FLOORPLAN_DB=$(BUILD_DIR)/3_scan.odb \
+	  $(OPENROAD) flow/check_floorplan.tcl
+
+# The fault case must fail, and must fail on the items that it breaks.
+check-floorplan-fault:
+	@mkdir -p $(LOGS)
+	@if CHECK_DEF=tests/cases/floorplan_fault.def $(OPENROAD) flow/check_floorplan.tcl \
+	    > $(LOGS)/check_floorplan_fault.log 2>&1; then \
+	  echo "check-floorplan-fault: the checker passed a bad floorplan"; exit 1; fi
+	@grep -E '^(PASS|FAIL) ' $(LOGS)/check_floorplan_fault.log
+	@grep -q '^FAIL macro orientation' $(LOGS)/check_floorplan_fault.log
+	@grep -q '^FAIL pin order south' $(LOGS)/check_floorplan_fault.log
+	@echo "check-floorplan-fault: failed as expected"
+
+# SIGN-OFF IN CI
+ci-function:
+	signoff run signoff/tnr.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+
+ci-early: $(BUILD_DIR)/4_place.odb
+	signoff run signoff/tnr.toml --early $(BUILD_DIR)/4_place.odb -j $(THREADS) --out build/signoff/early
+
+# MODELS
+model:
+	$(MAKE) -C model/murphi model
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,207 @@
+source flow/libraries.tcl
+
+set build $::env(BUILD_DIR)
+set reports $build/reports
+read_db $build/3_scan.odb
+
+# OCV
+# These come ahead of the SDC, which may set its own. The fakeram views are typical only, so
+# their own delays take a wider derate.
+set derate $::env(DERATE)
+set macro_derate $::env(MACRO_DERATE)
+foreach {side sign} {-early -1 -late 1} {
+  set_timing_derate $side -cell_delay [expr {1.0 + $sign * $derate}]
+  set_timing_derate $side -net_delay [expr {1.0 + $sign * $derate}]
+  foreach macro $::env(MACRO_MASTERS) {
+    set_timing_derate $side -cell_delay [expr {1.0 + $sign * $macro_derate}] [get_lib_cells */$macro]
+  }
+}
+
+# CONSTRAINTS
+tee -variable sdc_messages [list read_sdc $::env(SDC_FILE)]
+
+# PARASITICS
+# The platform gives M8 and M9 no resistance, and its clock wire estimate (51 ohm/um) is far above
+# the M5 that the tree will use.
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance $::env(PDN_M8_RES)
+set_layer_rc -layer M9 -resistance $::env(PDN_M9_RES)
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# CELLS FOR REPAIR
+set_dont_use $::env(PLACE_DONT_USE)
+
+# The scan inputs share one tie net until the chains are stitched, so repair leaves it alone.
+set_dont_touch [get_nets scan_tie_low]
+
+# GLOBAL PLACEMENT
+set placer_options [list -density $::env(PLACE_DENSITY)]
+if {$::env(TIMING_DRIVEN)} {
+  lappend placer_options -timing_driven
+}
+if {$::env(ROUTABILITY_DRIVEN)} {
+  lappend placer_options -routability_driven
+}
+global_placement {*}$placer_options
+
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant, which now gets one per load.
+set tie_tag [lindex [split [lindex $::env(SYNTH_VT) 0] V] 0]
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_$tie_tag/L
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_$tie_tag/H
+
+# REPAIR
+# The functional SDC holds the test inputs (test_mode, scan_en) by case analysis, and repair leaves
+# a constant port and net alone. They are freed for port buffering and repair, so that their nets to
+# every flop and clock mux get buffer trees, and held again afterwards.
+set held {}
+foreach port [all_inputs] {
+  set value [sta::pin_case_logic_value [sta::find_pin [get_name $port]]]
+  if {$value in {0 1}} {
+    lappend held $port $value
+    unset_case_analysis $port
+  }
+}
+estimate_parasitics -placement
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+repair_design
+foreach {port value} $held {
+  set_case_analysis $value $port
+}
+if {$::env(PLACE_REPAIR_TIMING)} {
+  repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+}
+
+# DETAILED PLACEMENT
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $build/4_place.odb
+write_def $build/4_place.def
+
+# TIMING AT THE SLOW CORNER
+report_checks -path_delay max -group_path_count 1 -format end > $reports/4_place_setup.rpt
+report_checks -path_delay max -fields {slew cap input_pins fanout} -digits 1 >> $reports/4_place_setup.rpt
+report_checks -path_delay min -group_path_count 1 -format end > $reports/4_place_hold.rpt
+
+set summary [open $reports/4_place_summary.rpt w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set worst ""
+  set total 0.0
+  foreach path [find_timing_paths -path_delay max -path_group $name -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {$worst eq ""} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+    }
+  }
+  if {$worst eq ""} {
+    puts $summary [format "%-10s no constrained paths" $name]
+  } else {
+    puts $summary [format "%-10s WNS %8.1f ps   TNS %10.1f ps" $name $worst $total]
+  }
+}
+
+puts $summary [format "%-10s WNS %8.1f ps   TNS %10.1f ps   (crossing bounds included)" all \
+  [worst_slack -max] [total_negative_slack -max]]
+
+# AREA AND SIZE
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set flops 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  incr cells
+  if {[string match *DFF* [$master getName]] || [string match SDF* [$master getName]]} {
+    incr flops
+  }
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+puts $summary [format "core %.3f x %.3f um, die %.3f x %.3f um" \
+  [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] \
+  [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+puts $summary [format "cells %d (flops %d, SLVT %.1f%%), cell area %.1f um2, macro area %.1f um2" \
+  $cells $flops [expr {100.0 * $slvt / $cells}] $cell_area $macro_area]
+puts $summary [format "utilization %.1f%% (cells, taps and macros over the core)" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+close $summary
+
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_drv.rpt
+
+# LANDING CHECKS
+# The stage fails on a constraint that matches nothing, an unconstrained endpoint, an unclocked
+# register, a supply pin left off its net or a macro that is not fixed inside the core.
+set faults {}
+set unmatched [regexp -all -inline {[^\n]*not found[^\n]*} $sdc_messages]
+if {[llength $unmatched]} {
+  lappend faults "[llength $unmatched] SDC patterns match nothing"
+}
+tee -variable setup_messages {
+  check_setup -verbose -unconstrained_endpoints -no_clock
+}
+if {[regexp {There (are|is) ([0-9]+) unconstrained endpoint} $setup_messages -> verb count]} {
+  lappend faults "$count unconstrained endpoints"
+}
+if {[regexp {There (are|is) ([0-9]+) unclocked register} $setup_messages -> verb count]} {
+  lappend faults "$count unclocked registers"
+}
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating} {
+  lappend faults "$floating supply pins unconnected"
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || \
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "macro [$inst getName] is not fixed inside the core"
+    }
+  }
+}
+set report [open $reports/4_place_checks.rpt w]
+puts $report [expr {[llength $faults] ? [join $faults "\n"] : "no faults"}]
+close $report
+
+# CONGESTION
+# Clock nets before the tree and the scan tie net are left out, since they dominate the run time and
+# will be rebuilt.
+if {$::env(PLACE_GLOBAL_ROUTE)} {
+  tee -file $reports/4_place_congestion.rpt -quiet \
+    [list global_route -allow_congestion -verbose -skip_large_fanout_nets $::env(CONGESTION_FANOUT_LIMIT)]
+}
+
+if {[llength $faults]} {
+  puts "place: [join $faults {, }]"
+  exit 1
+}

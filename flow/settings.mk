@@ -1,0 +1,75 @@
+# TOOLS
+export THREADS ?= 8
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export TOP ?= tnr_top
+export MACRO_MASTERS ?= fakeram_256x128 fakeram7_64x28
+
+# SYNTHESIS
+export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+export LANES ?= 4
+export SYNTH_VT ?= LVT RVT SLVT            # the first flavour gives the flops and tie cells
+export SYNTH_CORNER ?= SS
+export SYNTH_PERIOD_PS ?= 1000             # abc delay target, core_clk
+export SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+export SYNTH_ADDER_MAP ?= kogge-stone      # yosys choices map for carry chains, empty for the default
+
+# FLOORPLAN
+export CORE_UTIL ?= 52                     # percent, standard cells at scan size plus macros
+export CORE_ASPECT ?= 1.5                  # width over height, long side south
+export DIE_MARGIN ?= 2.16                  # um each side, room for the pins
+export MACRO_CHANNEL ?= 8.64               # um between the pin edges of a facing pair
+export MACRO_CHANNEL_MIN ?= 7.0
+export MACRO_PAIR_GAP ?= 0.864             # um between the backs of two pairs
+export MACRO_HALO ?= 2.16                  # um of rows cut around every macro
+export TAG_GAP ?= 10.8                     # um between the macro row and the tag macros
+export TAP_CELL ?= TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE ?= 25
+export PIN_LAYER_SOUTH ?= M5
+export PIN_LAYER_WEST ?= M4
+export CLOCK_PIN_GAP ?= 4.32               # um kept free on both sides of the clock pins
+
+# Macro row, west to east: validity of streams 0 to 3, then tile data macro 2 x bank + way. Each entry
+# is a regular expression on the instance path.
+export MACRO_ROW ?= \
+  u_ring_control\.g_pair\W+0\W+u_pair\.u_macro0\. \
+  u_ring_control\.g_pair\W+0\W+u_pair\.u_macro1\. \
+  u_ring_control\.g_pair\W+1\W+u_pair\.u_macro0\. \
+  u_ring_control\.g_pair\W+1\W+u_pair\.u_macro1\. \
+  u_tile_cache\.g_data\W+0\W+u_data\. \
+  u_tile_cache\.g_data\W+1\W+u_data\. \
+  u_tile_cache\.g_data\W+2\W+u_data\. \
+  u_tile_cache\.g_data\W+3\W+u_data\. \
+  u_tile_cache\.g_data\W+4\W+u_data\. \
+  u_tile_cache\.g_data\W+5\W+u_data\. \
+  u_tile_cache\.g_data\W+6\W+u_data\. \
+  u_tile_cache\.g_data\W+7\W+u_data\.
+export TAG_MACROS ?= u_tile_cache\.g_tag\W+0\W+u_tag\. u_tile_cache\.g_tag\W+1\W+u_tag\.
+
+# POWER GRID
+export PDN_RAIL_WIDTH ?= 0.018
+export PDN_M5_WIDTH ?= 0.12
+export PDN_M5_PITCH ?= 5.4
+export PDN_MACRO_HALO ?= 1.8
+export PDN_MESH_LAYERS ?= M8 M9
+export PDN_MESH_WIDTH ?= 1.6
+export PDN_MESH_SPACING ?= 3.4
+export PDN_MESH_PITCH ?= 10.0
+export PDN_M8_RES ?= 8.4e-3                # the extraction rules' values
+export PDN_M9_RES ?= 8.9e-3
+
+# SCAN
+export SCAN_ENABLE_PORT ?= scan_en
+
+# PLACEMENT
+export SIGNAL_LAYERS ?= M2-M7              # M1 carries only cell pins and rails
+export CLOCK_LAYERS ?= M4-M7
+export PLACE_DENSITY ?= 0.62
+export ROUTABILITY_DRIVEN ?= 1
+export TIMING_DRIVEN ?= 1
+export DERATE ?= 0.05                      # OCV on cells and nets
+export MACRO_DERATE ?= 0.10                # typical-only fakeram views
+export PLACE_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+export PORT_BUFFER ?= BUFx4_ASAP7_75t_R
+export PLACE_REPAIR_TIMING ?= 0
+export PLACE_GLOBAL_ROUTE ?= 1
+export CONGESTION_FANOUT_LIMIT ?= 500

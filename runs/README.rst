@@ -1,0 +1,59 @@
+====
+Runs
+====
+
+Every run that decided something has a record beside this table. Figures are at the slow corner
+(SS, 0.63 V, 100 C) with 5% on-chip variation, 10% on the typical-only SRAM views, the
+specification's uncertainty and placement-estimated parasitics, so slack figures that involve a
+macro pin are estimates. Overflow is the global router's after placement. Routing, DRC and the
+fast corner have not been run yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - core_clk WNS / TNS (ps)
+     - fab_clk WNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells placed
+     - core (um)
+   * - synth_lanes (LANES 4 and 8)
+     - 6f53b94
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 80,109 / 89,691 synthesized
+     - n/a
+   * - place_fill_path
+     - 5e72888
+     - global placement
+     - -99.6 / -21,750
+     - +83.5
+     - not judged
+     - not run
+     - not run
+     - 106,392
+     - 287.9 x 192.0
+   * - place_fill_stage
+     - 6f53b94
+     - placement, global route
+     - -11.5 / -83.7
+     - +140.0
+     - +35 (ideal clocks)
+     - 0
+     - not run
+     - 92,589
+     - 288.3 x 192.2
+
+Records:
+
+* ``synth_lanes.rst``: cell counts at LANES = 4 and 8.
+* ``place_fill_path.rst``: the first placement of the full block, and the fill write path that
+  failed it; ``place_fill_stage.png`` is the placement after the fix.
