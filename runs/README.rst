@@ -51,9 +51,23 @@ fast corner have not been run yet.
      - not run
      - 92,589
      - 288.3 x 192.2
+   * - place_ci_flow (flow 523a773)
+     - 6f53b94
+     - placement, global route
+     - -0.2 / -0.3
+     - +143.5
+     - not judged
+     - 0
+     - not run
+     - 92,236
+     - 288.3 x 192.2
 
 Records:
 
 * ``synth_lanes.rst``: cell counts at LANES = 4 and 8.
 * ``place_fill_path.rst``: the first placement of the full block, and the fill write path that
   failed it; ``place_fill_stage.png`` is the placement after the fix.
+* place_ci_flow is the same RTL through the committed flow after the constraint fixes of the early
+  check (8 threads, no timing repair at placement); the 11 ps between it and place_fill_stage is
+  placement noise from the changed constraint file, not a design change. Its picture is
+  ``place_ci_flow.png``.

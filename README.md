@@ -11,7 +11,7 @@ SRAM macros and a regionally gated core_clk trunk.
 
 ![Placed block](doc/layout_placed.png)
 
-Placed layout at commit 6f53b94 (run place_fill_stage): the macro row along the north edge, with the
+Placed layout of RTL commit 6f53b94 with the flow of commit 523a773 (run place_ci_flow): the macro row along the north edge, with the
 fetch and cache logic (blue) under the tile data banks, the blend lanes (green), write-back (purple),
 ring control (yellow) and the AXI bridge (teal) by the south pin edge.
 
@@ -26,19 +26,19 @@ have not been done.
 | sustained throughput, four 4K60 streams | >= 3.0 samples/cycle | 3.522 | bench workload | met in RTL simulation |
 | resident sample latency | <= 40 cycles | 25 | bench, worst of 12 runs | met in RTL simulation |
 | bench runs | all pass | 12 of 12 | bench | met |
-| setup, core_clk, placed, slow corner | >= 0 (milestone bar -50 ps) | -11.5 ps, TNS -83.7 ps | place_fill_stage | within the placement bar, open |
-| setup, fab_clk, placed, slow corner | >= 0 | +140 ps | place_fill_stage | met at placement |
+| setup, core_clk, placed, slow corner | >= 0 (milestone bar -50 ps) | -0.2 ps, TNS -0.3 ps | place_ci_flow | within the placement bar, open |
+| setup, fab_clk, placed, slow corner | >= 0 | +143.5 ps | place_ci_flow | met at placement |
 | hold, both modes, both corners | >= 0 | not measured (ideal clocks only) | none | open |
 | core_clk insertion | <= 350 ps | no clock tree yet | none | open |
 | core_clk skew | <= 80 ps | no clock tree yet | none | open |
 | regional gate inputs spread | <= 20 ps | no clock tree yet | none | open |
-| SLVT share | <= 35% of cells | 0% (no clock tree yet) | place_fill_stage | open |
+| SLVT share | <= 35% of cells | 0% (no clock tree yet) | place_ci_flow | open |
 | idle power | <= 15% of full load | not measured | none | open |
 | static IR drop | <= 3% per rail | not measured | none | open |
-| utilization at floorplan | 52% | 52.0% (53.4% placed) | place_fill_stage | met |
-| core | 1.5:1, long side south | 288.3 x 192.2 um | place_fill_stage | met |
-| global route overflow | 0 | 0 | place_fill_stage | met |
-| cells | about 50,000 planned | 80,109 synthesized, 92,589 placed | synth_lanes | planned size corrected, see runs |
+| utilization at floorplan | 52% | 52.0% (53.3% placed) | place_ci_flow | met |
+| core | 1.5:1, long side south | 288.3 x 192.2 um (die 292.6 x 196.6) | place_ci_flow | met |
+| global route overflow | 0 | 0 | place_ci_flow | met |
+| cells | about 50,000 planned | 80,109 synthesized, 92,236 placed | synth_lanes | planned size corrected, see runs |
 
 ## Tools
 
