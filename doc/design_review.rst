@@ -5,10 +5,14 @@ Design review
 The architecture plan was reviewed against the requirements alone, by working concrete cases
 through it. Rows R1 to R13 come from the plan review. Rows S1 to S6 come from a second pass on the
 corrected plan, and their fixes are now part of the specification. Rows D1 and D2 were found while
-writing the specification.
+writing the specification. Rows M1 to M5 are counterexamples from the Murphi models (Protocol models)
+that changed the design. Rows A1 to A3 are changes made after the first placement.
 
-The last column names the bench run (by its ``+test`` plusarg) or the flow run that covers each row.
-None of these has been run yet, so all rows are still open.
+The last column names the bench run (by its ``+test`` plusarg) or the flow run that covers each row,
+and its result. All twelve bench runs (workload, smoke_ring, resident_4x, divergent, backpressure,
+axi_error, core_reset, fab_reset, reg_reset, wake, resets_random and protocol_cases) pass on RTL
+6f53b94. Both Murphi models report no error. The clock tree, routing and sign-off have not been run,
+so the rows that need them are still open.
 
 .. list-table::
    :header-rows: 1
@@ -18,15 +22,16 @@ None of these has been run yet, so all rows are still open.
      - Failing case
      - Severity
      - Fix
-     - Covered by (all still to run)
+     - Covered by
    * - R1
      - Each beat reads both ways of four banks, so all eight data macros are busy each cycle. The 56
        fill beats of a block then add 56 cycles, 152 a block, 2.53 samples a cycle.
      - serious
      - The block carries each tile's way, a beat reads one macro per bank, and fills wait in a buffer
        of 8 beats for an idle macro. Budget of 96 + 32 cycles a block.
-     - workload (3.0 samples a cycle, latency 40), tile_cache assertion in all runs, pipeline model
-       in make model
+     - workload: pass, 3.522 samples a cycle (limit 3.0), worst latency 25 (limit 40).
+       tile_cache assertions in all runs: pass. Pipeline model: no error, on the fill path before
+       A1.
    * - R2
      - A quarter of the luma beats and half the chroma beats span two tiles in different sets, but a
        tag macro reads one set a cycle. That costs about 39 cycles a block, 2.84 samples a cycle with
@@ -34,26 +39,27 @@ None of these has been run yet, so all rows are still open.
      - serious
      - One lookup per tile in prefetch. Only a registered hit and way leave the tag cycle, pinned
        with the block.
-     - resident_4x at vector (+13.25, +15.5) reaching 4.0 samples a cycle, tag access assertion
+     - resident_4x at vector (+13.25, +15.5): pass. Tag access assertion in all runs: pass.
    * - R3
      - 2160 / 32 = 67.5, so granule row 67 has one luma tile row. A rule of four blocks landed never
        sets its 120 bits, and block rows 133 and 134 of the next frame wait forever.
      - serious
      - A granule completes with its last block inside the frame, found from the geometry registers.
-     - smoke_ring at 64x48 (three block rows)
+     - smoke_ring at 64x48 (three block rows): pass
    * - R4
      - The pixel ports carry 4 samples a cycle, so 8 lanes idle half the time. Choosing 8 to reach the
        instance count would add logic for size.
      - minor
      - LANES = 4 is built, 8 is counted for the record, and the planned size is corrected if it is off.
-     - first synthesis run
+     - synth_lanes: 80,109 cells at 4 lanes, 89,691 at 8. Planned size corrected to the measured
+       figures.
    * - R5
      - A core reset with seven reads outstanding frees the miss table, ID 0 is reused, and the old ID 0
        burst fills the new line. The reset core FIFO pointer also pops stale beats.
      - serious
      - Both FIFO halves reset with either domain. The fab side drains R and B and completes issued W
        bursts, and the core stays in reset until nothing is outstanding.
-     - core_reset (each cycle of an R and a W burst), resets_random
+     - core_reset (each cycle of an R and a W burst), resets_random, protocol_cases: pass
    * - R6
      - With all streams paused the port flops freeze with mv_ready and pix_in_ready at 1, so a
        descriptor is taken into a stopped queue and lost. A register write to resume waits for an
@@ -61,103 +67,177 @@ None of these has been run yet, so all rows are still open.
      - serious
      - Each ready is ANDed with its region's run signal, and clock_control wakes the regions on valid,
        the synchronized reg_req and non-empty R and B FIFOs.
-     - wake
+     - wake: pass
    * - R7
      - A fab reset drops write-back's tiles in flight and its granule counts, so the granule being
        written never completes and the next frame hangs there.
      - serious
      - A reset that drops write-back state marks the next frame of all streams as having no
        reference.
-     - fab_reset (mid-frame, then two more frames)
+     - fab_reset (mid-frame, then two more frames), protocol_cases: pass
    * - R8
      - In shift the fab gate's enable comes from shifted flops, so gated flops miss edges that the
        ungated synchronizers take. Only core_clk had a scan mux.
      - serious
      - A clock_mux on core_clk, fab_clk and reg_clk, and the test enable of each gate on scan_en.
-     - scan shift simulation from empty FIFOs
+     - scan shift simulation from empty FIFOs: not yet run, the chains are not stitched
    * - R9
      - The scan flops have no reset pin. A reset asserted mid-cycle with valid and ready high lets the
        source count a beat that the cleared skid buffer loses, and AXI valids stay high into a fab
        reset.
      - serious
-     - Each handshake output is ANDed with its domain's asynchronously asserted reset.
-     - resets_random (random phase), core_reset, fab_reset, reg_reset
+     - Each handshake output is ANDed with its domain's asynchronously asserted reset, except the
+       hold of mv_ready and pix_in_ready by the fab reset (A2).
+     - resets_random (random phase), core_reset, fab_reset, reg_reset: pass
    * - R10
      - A mux (55 to 65 ps) and an ICG (48 to 59 ps) in series with a 260 to 300 ps tree give 363 to
        445 ps of insertion, and the macro clock pins lie up to 285 um from the clock pin.
      - serious
      - Stage budget of 320 ps, SLVT clock cells, arms on M7, macros MX or R180 with clock pins south.
-     - CTS run (SS insertion 350 ps, skew 80 ps)
+     - CTS run (SS insertion 350 ps, skew 80 ps): not yet run
    * - R11
      - Six pairs of 16.72 + 9 + 16.72 um are 254.6 um against a 259.4 um core, 0.68 um for each of
        seven gaps.
      - serious as drawn
      - Pairs back to back 1 um apart, outer macros flush, core width the larger of outline and row,
        channels narrowed to 7 um at least first.
-     - floorplan check, CI floorplan script
+     - floorplan check in CI, whose result is not kept in a run record. place_fill_stage placed the
+       row in a 288.3 x 192.2 um core.
    * - R12
      - A 9 um channel has about 433 usable vertical tracks, and a pair with separate buses puts about
        532 nets through its mouth.
      - minor
      - Each pair shares write data and muxes its read word in the channel, about 280 nets.
-     - global route (overflow at each channel mouth)
+     - global route after placement (place_fill_stage): overflow 0, 8.5% of resources used.
+       Detailed routing not yet run.
    * - R13
      - The fakeram Liberty already charges 2.69 mW a clocked macro, so adding 3 and 1 mW counts 75.7 mW
        of macros instead of 38.
      - minor
      - macro_mw is 0.31 mW for the 256x128 and 0 for the 64x28.
-     - power and IR run (power/instances.tsv, then IR)
+     - power and IR run (power/instances.tsv, then IR): not yet run
    * - S1
      - FC stopped while BL sends a release pulse, RC stopped while FC waits for a validity answer or WB
        sends a set, WB stopped when BL output arrives. Each loses a pulse or a beat and hangs.
      - serious
      - FC is woken with BL and held while BL is busy, RC by each FC or WB request, WB by BL output.
-     - wake, workload
+     - wake, workload: pass
    * - S2
      - Reordering tile requests before lookup lets a later block pin both ways of a set that an earlier
        block needs. Tickets leave in order, so neither block moves.
      - serious
      - Lookup, allocation and pinning strictly in block order. Only the AXI reads of misses are
        reordered.
-     - divergent, message model in make model
+     - divergent: pass. Message model: no error.
    * - S3
      - A fab reset alone clears the miss table, so blocks waiting for a fill never get their tiles and
        pix_in_ready stays low.
      - serious
      - Cache and fetch state cleared, queued blocks pass through, mv_ready and pix_in_ready low during
        the fab reset, started and next frames without reference.
-     - fab_reset
+     - fab_reset: pass
    * - S4
      - AXI4 lets W run ahead of AW. A core reset that drops the queued AW leaves W data at the fabric
        without its address.
      - serious
      - W of a burst starts only after its AWVALID. An asserted AW is held until accepted and its burst
        completed with WSTRB = 0.
-     - core_reset
+     - core_reset: pass
    * - S5
      - Enable flops clocked at the hub see about 95 ps of insertion against about 320 ps at the leaves,
        far past the 80 ps skew target.
      - serious
      - Enable flops on an always-on arm balanced with the leaves. The enable is timed against the
        earlier gate clock, 715 ps less the gate setup.
-     - CTS run (skew, clock-gating checks)
+     - CTS run (skew, clock-gating checks): not yet run
    * - S6
      - 40,000 cycles are about 78 blocks a stream, all in block row 0. The top edge clamps most windows
        into one tile row, so the run fetches less than a typical frame and overstates the figure.
      - serious
      - Global vertical vectors of 21 to 26 samples in the workload, so each window spans two tile
        rows away from the edge.
-     - workload
+     - workload: pass
    * - D1
      - The plan's write-back snoop finds nothing. A line of a slot can only be filled after its
        granule's write response, and a frame start drops the older lines of its slot.
      - none
      - Not built. The frame-start drop stays.
-     - smoke_ring (six frames, each slot reused), message model in make model
+     - smoke_ring (six frames, each slot reused): pass. Message model: no error.
    * - D2
      - At W x H of 10 blocks or less, a block of frame n - 3 can still pin a line of slot n mod 4, or a
        write of frame n - 4 can still be outstanding, when frame n clears that slot. A late fill or
        validity set then shows frame n - 4 data as frame n.
      - serious at small frames
      - W x H of at least 12 blocks, and prefetch holds at most 20 blocks.
-     - smoke_ring at 64x48 with descriptors sent as far ahead as mv_ready allows
+     - smoke_ring at 64x48 with descriptors sent as far ahead as mv_ready allows, protocol_cases
+       at 4x3: pass
+   * - M1
+     - A frame of one block ends early and the next frame start of the stream arrives before ring
+       control has cleared the slot of the first. The new clear replaces the old one, the first slot
+       keeps stale validity bits, and the next frame fetches before the data is written.
+     - serious
+     - A frame start waits until the stream's previous clear (or VALID_CMD) is done.
+     - message model: no error. protocol_cases: pass.
+   * - M2
+     - With short frames the new write slot is the slot that an older block still reads, so a frame
+       start drops a pending, pinned line. A late validity set from an older writer of the slot can
+       also land after the clear.
+     - serious at small frames
+     - Prefetch holds a frame start while two frame starts of its stream are still in its ticket
+       queue, so the readers of the slot have released it. The writers are covered by W x H >= 12
+       (D2), not by a count per slot as in the model.
+     - protocol_cases (frame starts queued behind the readers and writers of their slot at 4x3):
+       pass. Message model: no error.
+   * - M3
+     - A tk_release is in flight when a fab reset zeroes the pins, and then decrements a line with no
+       pin.
+     - serious
+     - Prefetch ignores releases during the fab reset and counts one only against a taken ticket
+       that still holds pins. BL sends none for tickets turned into pass-through.
+     - protocol_cases (fab resets swept around a block's last reference read), fab_reset: pass
+   * - M4
+     - The frame-start drop is still pending when a later frame of the stream looks up its read slot
+       and hits a line of an older frame. A second frame start can also replace the pending drop.
+     - serious
+     - Ring control raises the drop in the cycle after the frame-start handshake, before the block's
+       lookups start, and holds every frame start while a drop is pending.
+     - message model: no error. protocol_cases: pass.
+   * - M5
+     - A miss writes its victim's tag in the result stage while the next lookup reads the tags. The
+       next lookup of the same tile misses again and allocates a second line for it.
+     - serious
+     - Only one lookup is in the tag pipeline at a time, so no tag read meets a tag write, and the
+       next lookup of the tile hits the pending line.
+     - tile_cache tag assertion in all runs, protocol_cases (one tile read by consecutive blocks):
+       pass
+   * - A1
+     - The first placement (RTL 5e72888) missed core_clk by 99.6 ps (TNS -21,750 ps) on 619
+       endpoints at the tile data macro pins. The path ran from the lanes' read flops through the
+       fill arbitration and an 8:1 mux of the beat to wd_in and addr_in.
+     - serious
+     - The fill beat is chosen a cycle ahead into a registered write stage. In its cycle the write
+       wins the macro, and a lane read of that macro is blocked and retried. An entry whose macro is
+       being read waits unless the buffer is full. Throughput falls from 3.897 to 3.522 samples a
+       cycle and the worst latency rises from 22 to 25, both inside the limits. It is safe because a
+       retried beat reads the same address in the next cycle, so no beat is lost or reordered, and
+       a line counts as filled only after its last beat is written. A full buffer forces its oldest
+       entry, so no fill waits forever.
+     - place_fill_stage: core_clk WNS -11.5 ps, inside the -50 ps placement bar. All bench runs and
+       tile_cache assertions: pass. The pipeline model still has the earlier fill path.
+   * - A2
+     - The fab reset reached core logic straight from an asynchronously asserted reset synchronizer.
+       Its assertion can fall anywhere in a core_clk cycle, so flops that take it as data can go
+       metastable.
+     - serious
+     - The core sees the fab reset through a two-flop synchronizer. mv and pix_in can then take
+       transfers on up to three core_clk edges after fab_rst_n asserts, as the interface specification
+       allows.
+     - fab_reset, resets_random, protocol_cases: pass
+   * - A3
+     - With every stream idle the fetch-and-cache, write-back and ring-control clocks are stopped, and
+       nothing woke them on a fab reset. A fab reset during such a pause left HAVE set and the cache
+       lines valid, so the next frame could read a reference whose last writes were dropped.
+     - serious
+     - The synchronized fab reset is a wake term of those three regions.
+     - Found by reading the RTL against the interface specification. No bench run asserts a fab reset
+       while every region is stopped yet; fab_reset and the other runs pass with the change.

@@ -452,7 +452,8 @@ When the beats of a sub-block are accepted on four consecutive cycles and pix_ou
 each of these beats leaves at pix_out at most 40 core cycles after the cycle in which it was
 accepted. With all reference tiles resident and pix_out_ready high, the block accepts one beat
 a cycle. pix_in_ready drops while the block's reference tiles are being fetched, while the
-output is held back, and for single cycles in which a fill must drain.
+output is held back, and for single cycles in which a fill write takes a data macro that a beat
+needs.
 
 Each accepted beat leaves once, in order. The only exception is a core reset, which loses all
 blocks in flight.
@@ -749,6 +750,10 @@ Each access is a four-phase handshake on reg_clk:
 #. The block lowers reg_ack. The requester may raise reg_req for the next access once it has seen
    reg_ack low.
 
+reg_we, reg_addr and reg_wdata are taken into reg_clk flops at the first reg_clk edge at which
+reg_req is high, and reg_ack and reg_rdata are driven from reg_clk flops. The register port is timed
+on reg_clk alone, with the external delays given in the integration notes.
+
 reg_ack rises at the 2nd, 3rd or 4th reg_clk edge after the edge that raised reg_req, and falls at
 the 2nd, 3rd or 4th edge after the edge that lowered reg_req. No register access waits for traffic.
 The only exceptions are a VALID_CMD write while busy and accesses that overlap a core reset
@@ -770,8 +775,9 @@ Where requests meet
      - The later lookup waits until an earlier block releases a way. Lookups stay in block order, so
        only pix_in_ready shows it.
    * - A fill and a beat read of one data macro in one cycle
-     - The read goes first and the fill waits in the fill buffer. When the buffer is full, the read
-       stage gives up one cycle, so pix_in_ready may drop for a cycle. Data is not affected.
+     - The fill write goes first and the beat's read is retried in the next cycle. A fill whose
+       macro is being read is not chosen for the write unless the fill buffer is full, so this is
+       rare. pix_in_ready may drop for a cycle. Data is not affected.
    * - A frame-start drop and a lookup of one set
      - Order free with no visible effect. The drop removes only lines of the new write slot of that
        stream, which no lookup asks for.
@@ -787,6 +793,13 @@ Where requests meet
    * - VALID_CMD and a frame start of the same stream
      - The frame start waits inside the block until the command has finished, so only timing
        changes.
+   * - A frame start while blocks of the stream's frame three back still hold reference tiles of
+       the new write slot (very small frames)
+     - The frame start waits inside the block until those blocks have released their tiles, so
+       only timing changes.
+   * - Two frame starts of one stream close together
+     - The second waits inside the block until the validity clear and the cache drop of the first
+       are done, so only timing changes.
    * - STATUS clear and a new error in one cycle
      - The bit stays set.
    * - A register write during traffic
@@ -798,7 +811,9 @@ Resets
 ======
 
 Each reset is asserted asynchronously and released synchronously inside the block. From the moment a
-reset asserts, the ports whose logic it resets offer and accept nothing.
+reset asserts, the ports whose logic it resets offer and accept nothing. The one exception is the
+hold of mv_ready and pix_in_ready by fab_rst_n, which the core sees through a two-flop synchronizer
+(below).
 
 .. list-table::
    :header-rows: 1
@@ -811,7 +826,8 @@ reset asserts, the ports whose logic it resets offer and accept nothing.
      - pix_in_ready, mv_ready, pix_out_valid low. reg_ack does not rise for a new access.
      - Nothing of the core domain. The AXI port drains.
    * - fab_rst_n
-     - axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready low. pix_in_ready and mv_ready low.
+     - axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready low. pix_in_ready and mv_ready low
+       after at most three core_clk edges.
      - Registers except HAVE, frame counters, blocks in flight (passed through)
    * - reg_rst_n
      - reg_ack low
@@ -851,13 +867,17 @@ registers.
 
 * Each block whose descriptor was accepted before the reset and that has not yet left pix_out
   still leaves, with each of its beats either the filtered value or the input.
-* mv_ready and pix_in_ready stay low while the fab side is in reset and for a few core cycles
-  after. pix_out may pause.
+* mv_ready and pix_in_ready fall at the second or third core_clk edge after fab_rst_n asserts, so
+  mv and pix_in can complete transfers on up to three core_clk edges after the assertion. A descriptor
+  or beat taken then may be treated as before or after the reset. From then on the readies stay low
+  while the fab side is in reset and for a few core cycles after. pix_out may pause.
 * HAVE is cleared for all streams. Let frame m be the last frame of a stream whose frame start was
   accepted at mv before the reset. The rest of frame m passes through, frame m + 1 passes through,
   and frame m + 2 uses frame m + 1 as usual.
 * The frame start of frame m can still be queued inside the block at the reset. In that case frame
   m + 1 uses frame m as its reference instead. A testbench must accept both outcomes.
+* The synchronized fab reset wakes the fetch-and-cache, write-back and ring-control regions, so the
+  rules above hold whether or not the streams were idle when fab_rst_n asserted.
 
 Register reset alone
 --------------------

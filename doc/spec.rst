@@ -7,7 +7,7 @@ manager of the reference frames that it reads and writes. Four camera streams ar
 block by block. Each 16x16 block is blended with the motion-compensated output of the previous frame
 of the same stream, and the result goes to the encoder and back to memory as the next reference.
 
-The block is one flat ASAP7 design clocked by core_clk at 1.0 GHz, with about 50,000 placed
+The block is one flat ASAP7 design clocked by core_clk at 1.0 GHz, with about 93,000 placed
 instances and 14 SRAM macros. The top module is ``tnr_top`` and the sign-off level is ``tnr``. What
 is visible at the ports and registers is specified in the interface specification. This document
 covers how the block is built and why its sizes are what they are.
@@ -51,7 +51,8 @@ Apart from the always-on units, each unit sits behind one of four regional clock
        counts, ticket queue (8 blocks)
    * - ``tile_cache``
      - FC
-     - 2 ways x 64 sets of 16x16 tiles, tags, LRU, pins, lookup pipeline, fill buffer, frame-start drop
+     - 2 ways x 64 sets of 16x16 tiles, tags, LRU, pins, lookup pipeline, fill buffer of 8 beats,
+       fill write stage, frame-start drop
    * - ``fetch_engine``
      - FC
      - 16 miss entries (ARID = entry), per-stream token buckets, validity check, AR issue, R to fill
@@ -82,6 +83,9 @@ Apart from the always-on units, each unit sits behind one of four regional clock
    * - ``clock_control``
      - always on
      - Region enable flops and wake logic
+   * - ``reg_port``
+     - always on (reg_clk)
+     - Register port flops, the held request and the returned read data
 
 Kit cells and macros are reached only through the wrappers ``sram_256x128``, ``sram_64x28``,
 ``clock_gate``, ``clock_mux``, ``sync_bit``, ``reset_sync`` and ``async_fifo``.
@@ -136,6 +140,15 @@ not imply, which fits in the 28-bit word. The set index mixes stream, plane and 
 that the eight tiles of one block fall in eight different sets, and so do the same positions in the
 four streams. A block therefore does not need both ways of one set.
 
+Only one lookup is in the tag pipeline at a time, one every 3 cycles (5 on consecutive misses).
+A miss writes its tag into the tag macro in the result stage, the cycle after the compare, so the
+next lookup of the same tile hits the pending line and no second fetch is made. Because the next
+lookup starts only after that, no tag read meets a tag write. The victim is an unpinned way, an
+invalid one first, otherwise the LRU way when both are unpinned. A pending line is pinned by the
+block that missed it, so it is never a victim. A line counts as filled when its last beat has been
+written into the data macro, not when the beat reaches the fill buffer, and the ticket waits for
+that flag.
+
 Lookups, allocation and pinning run strictly in descriptor order. Only the AXI reads of misses are
 reordered (by validity, token bucket and age). A lookup that finds both ways of its set pinned waits.
 The pins belong to earlier blocks, which drain through the blend pipeline without it, so the wait
@@ -147,20 +160,33 @@ against 128 cycles a block.
 Fill buffer
 -----------
 
-Fill beats wait in a buffer of at least 8 beats. A beat is written into its macro in a cycle in which
-that macro is not read. No macro is read and written in one cycle. When the buffer is full, the read
-stage gives up one cycle (``fill_urgent``) so that a fill can drain.
+Fill beats wait in a buffer of 8 beats. Each cycle one entry is chosen for a registered write
+stage, and it is written into its macro in the next cycle. The choice is the oldest entry whose
+macro the lanes are not reading in the current cycle, since consecutive beats mostly read the same
+macros. An entry whose macro is being read waits, unless the buffer is full, in which case the
+oldest entry is taken anyway.
 
-Each pair of data macros (two ways of one bank) shares its write data bus and muxes its read word in
-the channel between them. The two addresses stay separate, so one way can be read while the other is
-filled. About 280 nets leave each channel.
+In its cycle the write stage owns its macro. A lane read of that macro in the same cycle is blocked,
+and ``ref_reader`` holds the beat and retries it in the next cycle. No macro is read and written in
+one cycle. The write stage drives the data of all eight data macros straight from its flops and each
+macro's address through one 2:1 mux, so the read enables of the lanes never reach a macro's write
+pins. The stage replaced a fill that was chosen in the cycle of the write (``fill_urgent``), whose
+path from the lanes' read flops to the macro pins failed placement by 100 ps.
+
+Each pair of data macros (two ways of one bank) muxes its read word in the channel between them.
+The two addresses stay separate, so one way can be read while the other is filled. About 280 nets
+leave each channel.
 
 Validity memories
 -----------------
 
 Each stream has one validity macro. Slot k uses words 64k to 64k + 63, one bit per 32x32 granule. A
-set is a 128-bit read-modify-write with a bypass, so that a second set to the same word in flight
-includes the first. A pair of validity macros makes one access a cycle.
+pair of validity macros makes one access a cycle. A set is a 128-bit read-modify-write: it reads
+its word in cycle c, merges its bit in c + 1 and writes in c + 2. The write takes the access slot
+ahead of every other request, so no set or check reads in the cycle of a write, and checks read
+only in cycles without a set request. A word read in the cycle before a write to the same address
+is replaced by the written word in the merge stage, so a second set or a check to that word sees
+the first set. No other bypass is needed.
 
 Tile and frame-ring layout
 ==========================
@@ -221,14 +247,60 @@ can still be outstanding only if its block and three whole frames fit in all 31 
 the 64x48 test geometry just meets, and prefetch must hold no more than 20 blocks. The prefetch
 queues as built hold 8 descriptors and 8 tickets.
 
+Prefetch also guards the read side directly. It holds a frame start (dq_valid low) while two frame
+starts of the same stream are still in its ticket queue, so every block of frame n - 3 has released
+its tiles before the frame start of frame n reaches ring control. This matters only for tiny frames.
+The write side has no such guard and relies on the bound above.
+
+Frame start and reset rules
+===========================
+
+The cache, fetch, validity and ring protocol was model-checked in Murphi before the RTL of these
+units was written (see Protocol models). The rules below came out of that work and are built as
+stated.
+
+Frame start
+-----------
+
+* Ring control holds a frame-start descriptor (dq_ready low) while the stream's validity clear or
+  VALID_CMD is still running, or while any frame-start drop has not yet been taken by FC. Each of
+  these exists once, so a second one would otherwise replace the first.
+* Ring control raises drop_valid in the cycle after the frame-start handshake. FC has no lookup in
+  flight then and starts the block's lookups no earlier than three cycles later, so the drop of
+  lines tagged (s, k) is taken before any later lookup of the stream.
+* No dropped line can be pinned or pending, because of the prefetch hold under Minimum frame size,
+  so a fill never meets a drop.
+
+Fab reset
+---------
+
+* FC, BL, WB and RC see the fab reset as fab_reset_core, a level from a two-flop synchronizer.
+* The tile cache, the fill buffer, the miss table and the ticket pins are cleared. tk_release pulses
+  in flight are dropped: prefetch ignores a release while fab_reset_core is high and counts a
+  release only against a taken ticket that still holds pins, and BL sends no release for a ticket
+  whose reads were turned into pass-through.
+* Write-back clears its burst table, so validity sets of blocks that have not retired are lost. A
+  set already offered to ring control is still delivered, since its tiles have landed. The loss is
+  safe because HAVE is cleared and the frame has no successor that reads it.
+* An R beat whose miss entry is free is taken and dropped. The fabric must still reset its
+  outstanding transactions with fab_rst_n. A read that survived the reset would otherwise fill a new
+  line with the old tile once its ID is reused.
+
+Core reset
+----------
+
+The core side leaves reset only after the fab side reports that every R and B of the old traffic has
+been drained (fab_quiet, synchronized into core_clk), or after a fab reset has cleared it.
+
 Pipeline, throughput and latency
 ================================
 
 With all reference tiles resident, one beat enters and one leaves each cycle, which is 4 samples a
 cycle. Each blend lane takes one sample a cycle, so four lanes match the port. Lanes beyond four
-would idle half the time and raise no throughput, so we build ``LANES = 4``. The first synthesis
-counts the cells at 4 and at 8 for the record, and if the placed count at 4 is far from 50,000, the
-planned size is corrected rather than padded.
+would idle half the time and raise no throughput, so we build ``LANES = 4``. Synthesis gave 80,109
+cells at 4 lanes and 89,691 at 8 (Synthesis at LANES 4 and 8). The plan expected about 50,000 placed
+instances, and the placement has 92,589. The planned size is corrected to these figures rather than
+met by trimming function.
 
 Latency
 -------
@@ -258,15 +330,19 @@ A resident sample must leave at most 40 cycles after it enters. The stage budget
    * - Total
      - 15
 
-The measured figure comes from the bench (``resident_latency_cycles``, printed by each run).
+The measured figure comes from the bench (``resident_latency_cycles``, printed by each run). The
+worst of the bench runs is 25 cycles. A beat that is retried behind a fill write adds a cycle.
 
 Throughput
 ----------
 
 The target is 3.0 samples a cycle sustained. A block gets 96 beat cycles plus at most 32 cycles for
-fills, tag work and stalls, so 384 samples in 128 cycles give 3.0. Fills do not add cycles as
-long as the buffer drains into the four idle macros, because beat reads occupy only one way per
-bank.
+fills, tag work and stalls, so 384 samples in 128 cycles give 3.0. Beat reads occupy only one way
+per bank, so most fills drain into the four idle macros. A fill forced into a macro being read
+costs the lanes one cycle.
+
+The workload run measures 3.522 samples a cycle. Before the fill write stage it measured 3.897, and
+forcing every fill into the write stage, whether its macro was being read or not, gave 3.145.
 
 At 3.0 samples a cycle a block takes 128 ns, which is 102.4 fab_clk cycles. With the workload's
 vectors a block needs 3.5 new tiles on average. Its luma window always spans two tile rows, so each
@@ -319,17 +395,18 @@ is the AND of its flop and the region's run signal, so a stopped region accepts 
      - Enable
      - Reason for each term
    * - FC
-     - fc_busy, mv_valid, R FIFO not empty, bl_busy
-     - BL sends ``tk_release`` pulses while it works, so FC must run with BL
+     - fc_busy, mv_valid, R FIFO not empty, bl_busy, fab reset seen
+     - BL sends ``tk_release`` pulses while it works, so FC must run with BL. A fab reset clears the
+       cache and miss table
    * - BL
      - bl_busy, pix_in_valid
      -
    * - WB
-     - wb_busy, bl_busy, B FIFO not empty
-     - WB must run while BL can still send output beats
+     - wb_busy, bl_busy, B FIFO not empty, fab reset seen
+     - WB must run while BL can still send output beats. A fab reset clears the burst table
    * - RC
-     - rc_busy, synchronized reg_req, fc_busy, wb_busy
-     - FC sends validity checks and WB sends validity sets
+     - rc_busy, synchronized reg_req, fc_busy, wb_busy, fab reset seen
+     - FC sends validity checks and WB sends validity sets. A fab reset clears HAVE
 
 All enables are forced to 1 while the core reset is asserted and in test mode, so the synchronous
 resets reach all flops. A unit's busy signal is high whenever it holds work, queued data, an
@@ -426,16 +503,26 @@ fab_clk and reg_clk
 
 fab_clk enters mid-south and feeds the AXI bridge at the AXI pins. The bridge's bulk sits behind one
 fab_clk gate that is open while any channel FIFO is non-empty or a burst is outstanding. The pointer
-synchronizers are ungated. reg_clk feeds only the register-port handshake, which is always on.
+synchronizers are ungated. reg_clk feeds only ``reg_port`` and the synchronizers of the register
+handshake, which are always on.
 
 Crossings
 ---------
 
-The AXI channels cross through ``async_fifo`` (Gray pointers, two-flop synchronizers). The register
-port uses a four-phase request and acknowledge, and its held address and data are qualified by the
-synchronized request. Each crossing has ``set_max_delay -ignore_clock_latency`` of 1.0 ns and its
-hold check cut. These are the only timing exceptions, and each exists because the two ends are
-asynchronous.
+The AXI channels cross through ``async_fifo`` (Gray pointers, two-flop synchronizers). The fab
+reset reaches the core through a two-flop synchronizer (``u_fab_reset_seen``), and fab_quiet through
+another.
+
+The register port uses a four-phase request and acknowledge. ``reg_port`` takes reg_we, reg_addr and
+reg_wdata into reg_clk flops on the edge where it sees reg_req high, holds them until the handshake
+ends and passes the request to a core_clk synchronizer. Ring control reads the held fields only
+after the synchronized request is high. On the way back, the acknowledge of ring control passes a
+reg_clk synchronizer, and ``reg_port`` takes the read data into reg_clk flops on the edge where the
+synchronized acknowledge rises. Only held, qualified data crosses in either direction.
+
+Each crossing between the three clocks has ``set_max_delay -ignore_clock_latency`` of 1.0 ns and its
+hold check cut, and so do the paths from the three reset ports. These are the only timing
+exceptions, and each exists because the two ends are asynchronous.
 
 Resets
 ======
@@ -446,6 +533,11 @@ handshake output is the AND of its flop and the asynchronously asserted reset of
 port takes or offers a transfer from the moment its reset asserts. The core internal reset is held
 until the fab side reports that no burst is outstanding, so no AXI ID is reused while an old
 response can arrive.
+
+The fab reset is the exception for mv_ready and pix_in_ready. The core sees it only through the
+two-flop synchronizer ``u_fab_reset_seen``, because it acts on core logic as data, so these readies
+fall at the second or third core_clk edge after fab_rst_n asserts. A transfer in that window may
+count as before or after the reset.
 
 What each reset does alone, and the minimum length of each reset with its derivation, are given in
 the interface specification.
@@ -489,8 +581,10 @@ The core is a 1.5:1 rectangle with its long side south. Its area at 52% utilizat
     A_core = (A_macro + A_cell) / 0.52
 
 with A_macro = 12 x 16.72 x 84.0 + 2 x 14.63 x 6.0 = 16,853.8 + 175.6 = 17,030 um2. The cell area
-comes from the first synthesis run. With the planning estimate of 6,300 um2, A_core = 44,865 um2,
-which gives a width of sqrt(1.5 x A_core) = 259.4 um and a height of 173.0 um.
+comes from synthesis. With the planning estimate of 6,300 um2, A_core = 44,865 um2, which gives a
+width of sqrt(1.5 x A_core) = 259.4 um and a height of 173.0 um. Synthesis gave 11,766 um2 at scan
+size, so A_core = (17,030 + 11,766) / 0.52 = 55,377 um2, a width of 288.2 um and a height of
+192.1 um. The placed core is 288.3 x 192.2 um.
 
 Macro row
 ---------
@@ -511,8 +605,11 @@ which is 259.64 um at c = 9 and 247.64 um at c = 7.
   337, so 7 um is the narrowest channel we accept.
 * The core width is the larger of the 52% outline and the row. A narrower outline first narrows the
   channels to c = (W_core - 205.64) / 6, and only below 247.64 um does the row widen the core.
-* With the planning estimate, c = (259.4 - 205.64) / 6 = 8.96 um. The first synthesis run fixes the
-  figure, and global route judges the channel mouths.
+* With the planning estimate, c = (259.4 - 205.64) / 6 = 8.96 um.
+* As built, the flow stands the pairs 0.864 um apart and caps the channel at 8.64 um, so the row is
+  12 x 16.72 + 5 x 0.864 + 6 x 8.64 = 256.8 um. The measured 288.3 um core is wider than that, and
+  the spare 31.5 um goes between the validity pairs and the tile data banks. Global route after
+  placement reports no overflow.
 
 The row is 84 um deep, which leaves about 89 um below it for the standard cells and the two tag
 macros.
@@ -643,14 +740,18 @@ capture of an input.
      - fab_clk
      - 600 ps
      - L + path <= 615 ps
-   * - reg_ack out
+   * - reg_req, reg_we, reg_addr, reg_wdata in
      - reg_clk
      - 4.5 ns
-     - 10 - 4.5 - 0.3 = 5.2 ns
-   * - reg_req, reg_we, reg_addr, reg_wdata in, reg_rdata out
-     - crossing
+     - 10 - 4.5 - 0.3 = 5.2 ns plus L
+   * - reg_ack, reg_rdata out
+     - reg_clk
      - 4.5 ns
-     - 1.0 ns between pin and core flop
+     - L + path <= 5.2 ns
+   * - reg_port to ring control and back
+     - crossing
+     -
+     - 1.0 ns, flop to flop
    * - scan_in, scan_out
      - scan_clk
      - 3.0 ns
@@ -669,10 +770,10 @@ Notes on the table:
 * The SRAM clock-to-output is 218 ps, and we add 10% because the macro has only a typical view, so
   240 ps. The tag compare and way select, and the data way mux in the channel, must fit in the
   remaining 730 ps.
-* The register-port data is held stable while reg_req is high and is used only after reg_req has
-  passed a two-flop synchronizer (at least one core_clk period). Its budget is therefore counted from
-  the pin, 1.0 ns inside the block after the 4.5 ns outside. reg_rdata is held while reg_ack is high
-  and reg_ack takes two reg_clk periods to cross, so it gets the same 1.0 ns.
+* The register port budgets end at the ``reg_port`` flops on reg_clk. The held fields reach ring
+  control within 1.0 ns and are used only after the request has passed two core_clk flops. The read
+  data is stable in ring control's flops two reg_clk periods before ``reg_port`` takes it, so its
+  1.0 ns bound has wide margin.
 * The inputs have a minimum external delay of 0, so an input path must be at least as long as L plus
   the 10 ps hold uncertainty at FF. This is the largest group of hold buffers in the design (about
   210 inputs). The count comes from the first placement's hold repair, and the buffers must still
@@ -687,8 +788,9 @@ Verification
   slots, the granules and the beat order. Its known-answer checks are in ``model/test_tnr_model.py``.
 * The self-checking testbench is written from the interface specification by someone other than the
   RTL's author. Its runs are workload, smoke_ring, resident_4x, divergent, backpressure, axi_error,
-  core_reset, fab_reset, reg_reset, wake and resets_random. The design review lists which finding
-  each run covers.
+  core_reset, fab_reset, reg_reset, wake, resets_random and protocol_cases. protocol_cases replays
+  the Murphi counterexamples at the smallest legal ring reuse (4x3 blocks). The design review lists
+  which finding each run covers.
 * The workload run is 40,000 core cycles of four streams at 3840x2160. Each stream pans with a
   different global motion, with global vertical vectors of 21 to 26 samples so that each block reads
   two tile rows away from the frame edge, plus local vectors within 4 samples. The bench memory answers reads
@@ -697,10 +799,40 @@ Verification
 * The bench prints ``FIGURE samples_per_cycle X`` (the workload run, output samples over core cycles
   of the whole window) and ``FIGURE resident_latency_cycles N`` (each run).
 * The cache, fetch, validity and ring protocol is model-checked in Murphi under ``make model``, with a
-  message model and a cycle-by-cycle pipeline model.
+  message model and a cycle-by-cycle pipeline model. The pipeline model still describes the earlier
+  fill path with ``fill_urgent``, not the fill write stage, so the write stage is covered by the
+  bench and the tile_cache assertions only.
 
-Figures still to be measured
-============================
+Measured figures
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Source
+   * - Cells at LANES 4 and 8
+     - 80,109 and 89,691
+     - Synthesis at LANES 4 and 8
+   * - Cell area at scan size
+     - 11,766 um2
+     - Synthesis at LANES 4 and 8
+   * - Placed instances, core
+     - 92,589, 288.3 x 192.2 um
+     - place_fill_stage
+   * - Global route overflow
+     - 0
+     - place_fill_stage
+   * - samples_per_cycle
+     - 3.522
+     - bench workload
+   * - resident_latency_cycles
+     - 25, worst of all runs
+     - bench
+
+These figures are still to be measured:
 
 .. list-table::
    :header-rows: 1
@@ -708,19 +840,13 @@ Figures still to be measured
 
    * - Figure
      - Comes from
-   * - Cell area, instance count at LANES 4 and 8, core size, channel width
-     - the first synthesis run
    * - SLVT share (at most 35%)
-     - the first synthesis run, then the final netlist
+     - the final netlist, after CTS
    * - Insertion per stage, skew, spread of the gate inputs
      - the CTS run
    * - Hold buffers on the inputs
-     - the first placement's hold repair
-   * - Channel mouth overflow
-     - global route
+     - hold repair after CTS
    * - Full-load and idle power, IR drop per rail
      - the power run on the workload activity
    * - Scan chain lengths
      - the scan insertion run
-   * - samples_per_cycle, resident_latency_cycles
-     - the workload run and all bench runs

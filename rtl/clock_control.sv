@@ -15,6 +15,7 @@ module clock_control (
   input  logic r_fifo_nonempty,
   input  logic b_fifo_nonempty,
   input  logic reg_req_sync,
+  input  logic fab_reset_seen,                    // fab side in reset, synchronized
 
   // REGION CLOCKS
   output logic fc_run,
@@ -37,10 +38,11 @@ module clock_control (
       wb_run <= 1'b1;
       rc_run <= 1'b1;
     end else begin
-      fc_run <= fc_busy | mv_valid | r_fifo_nonempty | bl_busy;
+      // A fab reset clears state in every region but the blend lanes, so it wakes them even when idle.
+      fc_run <= fc_busy | mv_valid | r_fifo_nonempty | bl_busy | fab_reset_seen;
       bl_run <= bl_busy | pix_in_valid;
-      wb_run <= wb_busy | bl_busy | b_fifo_nonempty;
-      rc_run <= rc_busy | reg_req_sync | fc_busy | wb_busy;
+      wb_run <= wb_busy | bl_busy | b_fifo_nonempty | fab_reset_seen;
+      rc_run <= rc_busy | reg_req_sync | fc_busy | wb_busy | fab_reset_seen;
     end
   end
 

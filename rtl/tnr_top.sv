@@ -240,6 +240,7 @@ module tnr_top #(
     .r_fifo_nonempty (ab_r_fifo_nonempty),
     .b_fifo_nonempty (ab_b_fifo_nonempty),
     .reg_req_sync    (reg_req_sync),
+    .fab_reset_seen  (fab_reset_core),
     .fc_run          (fc_run),
     .bl_run          (bl_run),
     .wb_run          (wb_run),

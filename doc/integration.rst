@@ -1,0 +1,217 @@
+==========================
+Awash-TNR SoC integration
+==========================
+
+Awash-TNR is delivered as one hard block, ``tnr_top``, built at ``LANES = 4``. It has four clocks,
+three resets, two pixel ports and a vector port on core_clk, an AXI4 master on fab_clk and a
+four-phase register port on reg_clk. The placed core is 288.3 x 192.2 um, with 2.16 um of die
+margin on each side for the pins. The twelve 256x128 macros stand in a row along the north edge, and
+the power mesh is on M8 and M9. These notes cover what the SoC needs to place, clock, constrain and
+drive the block. The behaviour at the ports is given in the interface specification.
+
+Pins
+====
+
+All signal pins are on the south and west edges. The north and east edges carry none. Buses run in
+ascending bit order, and one free track separates neighbouring groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Edge
+     - Layer
+     - Groups in order
+   * - South
+     - M5
+     - West to east: pix_in_*, mv_*, axi_ar*, axi_r*, then the clocks core_clk, fab_clk, reg_clk,
+       scan_clk, then axi_aw*, axi_w*, axi_b*, pix_out_*
+   * - West
+     - M4
+     - North to south: reg_req, reg_we, reg_addr, reg_wdata, reg_ack, reg_rdata, then core_rst_n,
+       fab_rst_n, reg_rst_n, test_mode, scan_en, scan_in, scan_out
+
+The four clock pins sit at the middle of the south edge on a 0.96 um pitch, with 4.32 um kept free
+on each side, which is left for the core_clk trunk to run north to the clock hub. The west groups
+start just below the macro row.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 18 56
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Use
+   * - core_clk
+     - 1.0 ns
+     - 30 ps
+     - Datapath, cache, ring control, pixel and vector ports
+   * - fab_clk
+     - 1.25 ns
+     - 35 ps
+     - AXI4 port
+   * - reg_clk
+     - 10 ns
+     - 300 ps
+     - Register port
+   * - scan_clk
+     - 10 ns
+     - 300 ps
+     - Shift only
+
+core_clk, fab_clk and reg_clk are asynchronous to each other, and the block synchronizes every
+crossing itself. All three must run whenever a reset is asserted or traffic is offered, because
+every flop outside the reset synchronizers takes a synchronous reset. Hold uncertainty is 10 ps on
+every clock.
+
+Resets
+======
+
+Each reset is active low, asserted asynchronously and released through the block's own
+synchronizer. They may be asserted and released in any order and may overlap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Reset
+     - Minimum
+     - Domain
+   * - core_rst_n
+     - 8 ns
+     - Core, register file included. The AXI port drains and stays legal.
+   * - fab_rst_n
+     - 8 ns
+     - Fab side of the AXI bridge, both halves of its FIFOs, and the cache and fetch state in the
+       core
+   * - reg_rst_n
+     - 40 ns
+     - Register-port handshake
+
+Note that the core sees fab_rst_n through a two-flop synchronizer, so mv and pix_in can still take
+transfers on up to three core_clk edges after fab_rst_n asserts. The AXI valids and readies drop at
+once. reg_req must be low while reg_rst_n is asserted.
+
+Modes and constraints
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Mode
+     - SDC
+     - Settings
+   * - func
+     - ``constraints/func.sdc``
+     - test_mode = 0 and scan_en = 0. core_clk, fab_clk and reg_clk.
+   * - shift
+     - ``constraints/shift.sdc``
+     - test_mode = 1 and scan_en = 1. scan_clk reaches every flop through the clock muxes, and every
+       clock gate is open.
+
+Both files derate by 5% either way and the SRAM macros by 10%, since the macros have a typical
+view only. Inputs are driven by BUFx4_ASAP7_75t_R and outputs load 10 fF. The clocks become
+propagated once the clock tree is built.
+
+The func mode has two groups of exceptions, and no others:
+
+* every path between two of the three clocks has ``set_max_delay 1000 -ignore_clock_latency`` and
+  no hold check, since each crossing is a synchronizer, a Gray pointer or held data qualified by a
+  synchronized request,
+* the paths from core_rst_n, fab_rst_n and reg_rst_n carry the same bound and no hold check.
+
+Both files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which sets the port delays
+against the mean clock arrival. An SoC flow must provide its own definition.
+
+Port budgets
+============
+
+External delays are measured at the block pin against the clock of the port. Every port flop sits at
+its pin, and every input has a minimum external delay of 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 16 19 19
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - pix_in_data, pix_in_valid, mv_data, mv_valid, pix_in_ready, mv_ready
+     - core_clk
+     - 450 ps
+     - 450 ps
+   * - pix_out_ready, pix_out_data, pix_out_valid
+     - core_clk
+     - 500 ps
+     - 500 ps
+   * - axi_* inputs and outputs
+     - fab_clk
+     - 550 ps
+     - 600 ps
+   * - reg_req, reg_we, reg_addr, reg_wdata, reg_ack, reg_rdata
+     - reg_clk
+     - 4.5 ns
+     - 4.5 ns
+   * - every data port in shift mode
+     - scan_clk
+     - 3.0 ns
+     - 3.0 ns
+
+The register port budgets end at reg_clk flops inside ``reg_port``. Only held and qualified data
+crosses from there to the core, within 1 ns.
+
+What the SoC must guarantee
+===========================
+
+* Reset pulses of at least the minimum lengths above, with all three functional clocks running.
+* A frame geometry of W from 1 to 240 and H from 1 to 135 blocks with W x H >= 12. Smaller frames
+  let a frame start reuse a ring slot that older blocks still read or write.
+* 256 x W x H <= 2^(SHIFT - 1) for every stream, and all four slots of every stream below 2^40.
+* GEOMETRY changed only while all streams are idle, and BASE and SHIFT only while their stream is
+  idle.
+* After a core reset, and after a write of a stream's FRAME register, the first descriptor of the
+  stream has frame_start set.
+* A descriptor never waits for a pixel beat of its own block or a later block to be accepted.
+* The AXI fabric resets every outstanding transaction of the port with fab_rst_n. No R beat or B
+  response of an earlier burst may reach the block after fab_rst_n is released.
+* While only core_rst_n is asserted, the fabric keeps serving the port. It accepts the held AR and
+  AW, accepts the W beats with WSTRB = 0 that complete bursts already started, and returns every
+  outstanding R and B, since the core stays in reset until they have arrived.
+* The fabric may return R bursts in any order with beats of different IDs interleaved, and B
+  responses in any order.
+
+Hand-off views
+==============
+
+No clock tree, routing or sign-off has been run, so most views do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - View
+     - State
+   * - RTL
+     - ``rtl/*.sv``, with the behavioural macro and kit-cell models in ``sim/`` for simulation
+   * - Constraints
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
+   * - Placed database
+     - Internal to the block flow, not a hand-off view
+   * - GDS
+     - Does not exist
+   * - LEF abstract
+     - Does not exist
+   * - Liberty timing model
+     - Does not exist
+   * - SPEF
+     - Does not exist
+   * - Clock trunk plan with measured gate latencies
+     - Does not exist. The insertion budget of the specification (320 ps against 350 ps) is a plan.
+   * - Scan chain definition
+     - Does not exist. scan_out is tied low in the RTL, and the chains are not stitched.
