@@ -743,7 +743,10 @@ Register handshake
 Each access is a four-phase handshake on reg_clk:
 
 #. The requester drives reg_we, reg_addr and reg_wdata and raises reg_req, on the same reg_clk edge
-   or later. It holds them stable until it lowers reg_req.
+   or later. The block samples reg_we, reg_addr and reg_wdata at the first rising edge of reg_clk at
+   which it sees reg_req high, counting only edges after its reg reset synchronizer has released
+   (two reg_clk edges after reg_rst_n rises). They must be stable around that edge and may change
+   after it.
 #. The block performs the access and raises reg_ack. For a read, reg_rdata is valid from the edge at
    which reg_ack rises until reg_ack falls.
 #. The requester lowers reg_req after it has seen reg_ack high.

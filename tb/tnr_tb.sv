@@ -19,6 +19,7 @@ module tnr_tb;
 
   localparam longint TOKEN_CAP = 16383;
   localparam longint TOKEN_SLACK = 8 * 4096;   // bursts that can sit in the read address FIFO
+  localparam int BUCKET_MARGIN = 1;            // reads over the bucket bound, for the cross-clock cycle count
   localparam int REG_TIMEOUT = 400;            // reg_clk cycles
   localparam int FAB_GRACE = 3;                // core cycles
 
@@ -111,6 +112,7 @@ module tnr_tb;
   string test_name = "";
   real core_period = 1.0;
   bench_random rng;
+  bench_random scribble_rng;                   // own stream, so the traffic of a run does not move
   bench_memory memory;
   longint core_cycle = 0;
   longint fab_cycle = 0;
@@ -147,6 +149,7 @@ module tnr_tb;
   bit b_hold = 0;
   bit b_newest_first = 0;
   bit keep_stale_reads = 0;
+  bit reg_scribble = 0;                        // garbage on the request fields after the sampling edge
 
   // model of the register file and ring control
   int model_width;
@@ -250,6 +253,15 @@ module tnr_tb;
   longint reads_issued = 0;
   longint writes_issued = 0;
 
+  // bucket bound, counted from a reset or from a STREAM_CFG write to an idle stream
+  longint bucket_start_cycle[4];
+  int bucket_rate[4];
+  longint bucket_reads[4];
+  longint bucket_peak[4];                      // most reads above the refill alone, after the first eight
+  longint bucket_last_read[4];
+  longint bucket_gap_max[4];                   // longest wait between reads after the first
+  longint reg_request_cycle = 0;
+
   // previous-edge values for the valid-hold checks
   bit out_wait = 0;
   logic [31:0] out_wait_data;
@@ -294,6 +306,15 @@ module tnr_tb;
     return index < 32 ? 96 - 3 * index : 0;
   endfunction
 
+  function automatic void open_bucket_window(int s, longint start_cycle, int rate);
+    bucket_start_cycle[s] = start_cycle;
+    bucket_rate[s] = rate;
+    bucket_reads[s] = 0;
+    bucket_peak[s] = -1000000;
+    bucket_last_read[s] = -1;
+    bucket_gap_max[s] = 0;
+  endfunction
+
   function automatic void model_reset();
     model_width = 240;
     model_height = 135;
@@ -313,6 +334,7 @@ module tnr_tb;
       model_last_start[s] = null;
       last_accepted_start[s] = null;
       tokens[s] = TOKEN_CAP;
+      open_bucket_window(s, core_cycle, 255);
     end
     for (int i = 0; i < 64; i++) begin
       model_weight[i] = default_weight(i);
@@ -940,6 +962,24 @@ module tnr_tb;
     return 0;
   endfunction
 
+  // A full bucket holds just under four reads and gains RATE a core cycle, so at most 4 + RATE x cycles / 4096
+  // reads issue in a window. Each window opens with no read of the stream in flight, so the bridge FIFOs can
+  // only delay its reads to the port and never add to them.
+  function automatic void count_bucket_read(int s);
+    longint cycles = core_cycle - bucket_start_cycle[s];
+    longint refill = longint'(bucket_rate[s]) * cycles / 4096;
+    bucket_reads[s]++;
+    if (bucket_last_read[s] >= 0 && core_cycle - bucket_last_read[s] > bucket_gap_max[s])
+      bucket_gap_max[s] = core_cycle - bucket_last_read[s];
+    bucket_last_read[s] = core_cycle;
+    if (bucket_reads[s] > 8 && bucket_reads[s] - refill > bucket_peak[s])
+      bucket_peak[s] = bucket_reads[s] - refill;
+    if (bucket_reads[s] > 4 + refill + BUCKET_MARGIN)
+      bench_error($sformatf("stream %0d made %0d reads at RATE %0d in %0d core cycles from cycle %0d, %0d allowed",
+                            s, bucket_reads[s], bucket_rate[s], cycles, bucket_start_cycle[s],
+                            4 + refill + BUCKET_MARGIN));
+  endfunction
+
   function automatic void accept_read();
     read_burst burst;
     longint unsigned address = axi_araddr;
@@ -977,6 +1017,7 @@ module tnr_tb;
       tokens[tile.stream] -= 4096;
       if (tokens[tile.stream] < -TOKEN_SLACK)
         bench_error($sformatf("stream %0d reads faster than its token rate %0d", tile.stream, model_rate[tile.stream]));
+      count_bucket_read(tile.stream);
     end
     burst.id = axi_arid;
     burst.address = address;
@@ -1273,6 +1314,7 @@ module tnr_tb;
         'h8: begin
           model_shift[s] = data[4:0];
           model_rate[s] = data[15:8];
+          open_bucket_window(s, reg_request_cycle, data[15:8]);
         end
         default: begin
           model_frame[s] = data[15:0];
@@ -1284,6 +1326,20 @@ module tnr_tb;
     end
   endfunction
 
+  // The block samples reg_we, reg_addr and reg_wdata at the first edge that sees reg_req high. From just after
+  // that edge to the end of the access they carry garbage, so only that sample can steer the access. A request
+  // raised between edges, in the first cycle after a reset release, is left alone, because the block may see it
+  // only once its own reset synchronizer has released.
+  task automatic scribble_fields(real delay, bit immediate);
+    if (!reg_scribble || immediate)
+      return;
+    if (delay > 0)
+      #(delay);
+    reg_we = scribble_rng.chance(50);
+    reg_addr = 12'(scribble_rng.next());
+    reg_wdata = 32'(scribble_rng.next());
+  endtask
+
   // Four-phase access. Returns with ok = 0 when reg_rst_n cuts it short. Unless the request is raised between
   // edges, reg_ack must rise and fall at the 2nd to 4th reg_clk edge after the edge that moved reg_req,
   // which the bench sees one edge later.
@@ -1292,6 +1348,7 @@ module tnr_tb;
     int waited = 0;
     int edges = 0;
     bit timed;
+    bit acked;
     ok = 0;
     read_data = '0;
     if (!immediate) begin
@@ -1305,6 +1362,7 @@ module tnr_tb;
     reg_addr = 12'(address);
     reg_wdata = data;
     reg_req = 1;
+    reg_request_cycle = core_cycle;
     if (write && address >= ADDR_WEIGHT && address < ADDR_WEIGHT + 256)
       weight_write_begin((address - ADDR_WEIGHT) >> 2, int'(data[6:0]));
     do begin
@@ -1316,7 +1374,10 @@ module tnr_tb;
       end
       if (++waited > REG_TIMEOUT)
         bench_fatal($sformatf("register access to %03h got no reg_ack", address));
-    end while (!reg_ack);
+      acked = reg_ack;
+      if (!acked)
+        scribble_fields(0.2, immediate);
+    end while (!acked);
     if (timed && (edges < 3 || edges > 5) && $realtime - last_core_reset_time > 3000.0)
       bench_error($sformatf("reg_ack for the access to %03h rose %0d reg_clk edges after reg_req", address,
                             edges - 1));
@@ -1325,6 +1386,7 @@ module tnr_tb;
       register_written(address, data);
     #0.5;
     reg_req = 0;
+    scribble_fields(0, immediate);
     edges = 0;
     do begin
       @(posedge reg_clk);
@@ -1333,7 +1395,10 @@ module tnr_tb;
         return;
       if (++waited > 2 * REG_TIMEOUT)
         bench_fatal($sformatf("reg_ack stayed high after the access to %03h", address));
-    end while (reg_ack);
+      acked = reg_ack;
+      if (acked)
+        scribble_fields(0.2, immediate);
+    end while (acked);
     if (timed && (edges < 3 || edges > 5) && $realtime - last_core_reset_time > 3000.0)
       bench_error($sformatf("reg_ack for the access to %03h fell %0d reg_clk edges after reg_req", address,
                             edges - 1));
@@ -1361,6 +1426,18 @@ module tnr_tb;
     if ((data & mask) != (value & mask))
       bench_error($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", what, address, data, value,
                             mask));
+  endtask
+
+  task automatic check_register_file();
+    reg_expect(ADDR_GEOMETRY, 32'hFFFF_FFFF, {8'h00, 8'(model_height), 8'h00, 8'(model_width)}, "GEOMETRY read back");
+    for (int s = 0; s < 4; s++) begin
+      reg_expect('h010 + 'h10 * s, 32'hFFFF_FFFF, {model_base[s][31:8], 8'h00}, "BASE_LO read back");
+      reg_expect('h014 + 'h10 * s, 32'hFFFF_FFFF, {24'h0, model_base[s][39:32]}, "BASE_HI read back");
+      reg_expect('h018 + 'h10 * s, 32'hFFFF_FFFF, {16'h0, 8'(model_rate[s]), 3'b000, 5'(model_shift[s])},
+                 "STREAM_CFG read back");
+    end
+    for (int i = 0; i < 64; i++)
+      reg_expect(ADDR_WEIGHT + 4 * i, 32'hFFFF_FFFF, model_weight[i], "WEIGHT read back");
   endtask
 
   // CONFIGURATION
@@ -1501,6 +1578,8 @@ module tnr_tb;
     $display("fab_rst_n asserted at %0d ns, %0d blocks in flight", $rtoi($realtime), score_queue.size());
     fab_assert_cycle = fab_cycle;
     fab_assert_core_cycle = core_cycle;
+    for (int s = 0; s < 4; s++)
+      open_bucket_window(s, core_cycle, bucket_rate[s]);
     foreach (score_queue[i])
       if (score_queue[i].in_count > 0)
         score_queue[i].count_only = 1;
@@ -1652,6 +1731,7 @@ module tnr_tb;
 
   task automatic run_smoke_ring();
     longint unsigned base = 40'h12_3456_7800;
+    reg_scribble = 1;
     check_reset_values();
     set_geometry(4, 3);
     set_stream(1, base, 14, 255);
@@ -1670,6 +1750,7 @@ module tnr_tb;
     wait_drain();
     reg_expect('h02C, 32'hFFFF_FFFF, 32'h0003_0005, "FRAME after six frames");
     reg_expect(ADDR_STATUS, 32'h0000_1003, 0, "STATUS after traffic");
+    check_register_file();
   endtask
 
   task automatic run_resident_4x();
@@ -1691,6 +1772,7 @@ module tnr_tb;
   endtask
 
   task automatic run_divergent();
+    reg_scribble = 1;
     set_geometry(5, 4);
     set_stream(0, 40'h20_0000_0000, 15, 255);
     set_stream(1, 40'h03_FFFF_0000, 15, 255);
@@ -1702,19 +1784,30 @@ module tnr_tb;
     make_resident(1, 3);
     set_frame(3, 'hFFFE, 0);
     load_random_weights();
+
+    // Stream 0 drops to one read in 512 core cycles just before its first block, so its bucket window opens
+    // full with no idle time banked, and its scattered vectors keep it missing.
+    reg_write('h018, {16'h0, 8'd8, 3'b000, 5'd15});
     for (int frame = 0; frame < 3; frame++)
       jobs.push_back(new_job(4'hF, MV_DIVERGENT, 0, 0, 12));
     gen_enable = 1;
     wait_drain();
+
+    // A bucket that refills at RATE brings a backlogged stream back to within one read of its bound.
+    if (bucket_reads[0] <= 8 || bucket_peak[0] < 3)
+      bench_error($sformatf("stream 0 at RATE 8 made %0d reads and after the eighth never came near its bound",
+                            bucket_reads[0]));
     reg_expect('h01C, 32'hFFFF_FFFF, 32'h0003_0003, "stream 0 frame");
     reg_expect('h02C, 32'hFFFF_FFFF, 32'h0003_8002, "stream 1 frame");
     reg_expect('h03C, 32'hFFFF_FFFF, 32'h0003_0002, "stream 2 frame");
     reg_expect('h04C, 32'hFFFF_FFFF, 32'h0003_0001, "stream 3 frame after the wrap");
+    check_register_file();
   endtask
 
   // The first blocks run without back-pressure, so the run also gives a latency figure.
   task automatic run_backpressure();
     bit [31:0] data;
+    reg_scribble = 1;
     resident_streams(4'b0011, 3, 4, 14);
     set_stream(2, run_base(2), 14, 255);
     set_stream(3, run_base(3), 14, 255);
@@ -1761,8 +1854,7 @@ module tnr_tb;
     for (int i = 0; i < 24; i++)
       reg_write(ADDR_WEIGHT + 4 * i, (model_weight[i] + 37 + 5 * i) % 128);
     wait_drain(400000);
-    for (int i = 0; i < 24; i += 5)
-      reg_expect(ADDR_WEIGHT + 4 * i, 32'hFFFF_FFFF, model_weight[i], "weight after the rewrite");
+    check_register_file();
   endtask
 
   task automatic run_axi_error();
@@ -1942,6 +2034,7 @@ module tnr_tb;
   endtask
 
   task automatic run_reg_reset();
+    reg_scribble = 1;
     resident_streams(4'b0011, 4, 3, 14);
     for (int frame = 0; frame < 3; frame++)
       jobs.push_back(new_job(4'b0011, MV_RANDOM, 100, 0, 5));
@@ -1951,6 +2044,7 @@ module tnr_tb;
       reg_reset_trial(trial);
     end
     wait_drain();
+    check_register_file();
   endtask
 
   // Every region is stopped 32 core cycles after the last transfer, so from trial 33 on the first edge after
@@ -2303,6 +2397,7 @@ module tnr_tb;
     for (int i = 0; i < test_name.len(); i++)
       seed = seed * 31 + test_name[i];
     rng = new(longint'(seed));
+    scribble_rng = new(longint'(seed) + 1);
     memory = new;
     model_reset();
     memory_reset();
@@ -2356,6 +2451,11 @@ module tnr_tb;
       bench_error("no output beat was measured for latency");
     $display("%0d blocks checked, %0d reads, %0d writes, %0d core cycles", blocks_done, reads_issued, writes_issued,
              core_cycle);
+    for (int s = 0; s < 4; s++)
+      if (bucket_rate[s] < 255 && bucket_reads[s] > 0)
+        $display("stream %0d at RATE %0d: %0d reads from core cycle %0d to %0d, at most %0d above the refill, gap %0d",
+                 s, bucket_rate[s], bucket_reads[s], bucket_start_cycle[s], bucket_last_read[s], bucket_peak[s],
+                 bucket_gap_max[s]);
     print_figures();
     if (error_count > 0)
       $display("BENCH FAIL %0d errors, %0d blocks mismatched", error_count, mismatch_blocks);
