@@ -17,7 +17,7 @@ ring control (yellow) and the AXI bridge (teal) by the south pin edge.
 
 ## Targets and results
 
-Figures come from the runs named, on RTL commit 6f53b94 (bench figures on 6ecc56e). Nothing is
+Placement figures come from RTL commit 6f53b94 with the flow of 523a773; bench and mutant figures from the bench of the latest commit. The later RTL change (a fab reset wakes the gated regions) was simulated but not placed again. Nothing is
 signed off yet: the block has been placed, but the clock tree, routing and the full sign-off run
 have not been done.
 
@@ -26,6 +26,7 @@ have not been done.
 | sustained throughput, four 4K60 streams | >= 3.0 samples/cycle | 3.522 | bench workload | met in RTL simulation |
 | resident sample latency | <= 40 cycles | 25 | bench, worst of 12 runs | met in RTL simulation |
 | bench runs | all pass | 12 of 12 | bench | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 80% of 30 (24), control met | signoff --only mutants | open, listed in signoff/pending |
 | setup, core_clk, placed, slow corner | >= 0 (milestone bar -50 ps) | -0.2 ps, TNS -0.3 ps | place_ci_flow | within the placement bar, open |
 | setup, fab_clk, placed, slow corner | >= 0 | +143.5 ps | place_ci_flow | met at placement |
 | hold, both modes, both corners | >= 0 | not measured (ideal clocks only) | none | open |
