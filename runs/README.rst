@@ -61,6 +61,16 @@ fast corner have not been run yet.
      - not run
      - 92,236
      - 288.3 x 192.2
+   * - place_wake_fab (clean-clone CI, flow 706feb6)
+     - be9b651
+     - placement, global route
+     - -16.6 / -63.2
+     - +96.0
+     - not judged
+     - 0
+     - not run
+     - 92,155
+     - 288.3 x 192.2
 
 Records:
 
@@ -71,3 +81,7 @@ Records:
   check (8 threads, no timing repair at placement); the 11 ps between it and place_fill_stage is
   placement noise from the changed constraint file, not a design change. Its picture is
   ``place_ci_flow.png``.
+* place_wake_fab is the landing commit's RTL (the fab reset wakes the gated regions) placed by .ci/run
+  in a clean clone at 8 threads. The extra OR term on three enables moved placement, and core_clk
+  lost 16 ps against place_ci_flow; it stays inside the -50 ps bar. Its picture is
+  ``place_wake_fab.png``.

@@ -11,13 +11,13 @@ SRAM macros and a regionally gated core_clk trunk.
 
 ![Placed block](doc/layout_placed.png)
 
-Placed layout of RTL commit 6f53b94 with the flow of commit 523a773 (run place_ci_flow): the macro row along the north edge, with the
+Placed layout of RTL commit be9b651 (run place_wake_fab): the macro row along the north edge, with the
 fetch and cache logic (blue) under the tile data banks, the blend lanes (green), write-back (purple),
 ring control (yellow) and the AXI bridge (teal) by the south pin edge.
 
 ## Targets and results
 
-Placement figures come from RTL commit 6f53b94 with the flow of 523a773; bench and mutant figures from the bench of the latest commit. The later RTL change (a fab reset wakes the gated regions) was simulated but not placed again. Nothing is
+Placement figures come from run place_wake_fab (RTL be9b651, placed by .ci/run in a clean clone of commit 706feb6); bench and mutant figures from the same commit. Nothing is
 signed off yet: the block has been placed, but the clock tree, routing and the full sign-off run
 have not been done.
 
@@ -27,19 +27,19 @@ have not been done.
 | resident sample latency | <= 40 cycles | 25 | bench, worst of 12 runs | met in RTL simulation |
 | bench runs | all pass | 12 of 12 | bench | met |
 | mutants caught | 85% of 30, 70% of 20 in control | 80% of 30 (24), control met | signoff --only mutants | open, listed in signoff/pending |
-| setup, core_clk, placed, slow corner | >= 0 (milestone bar -50 ps) | -0.2 ps, TNS -0.3 ps | place_ci_flow | within the placement bar, open |
-| setup, fab_clk, placed, slow corner | >= 0 | +143.5 ps | place_ci_flow | met at placement |
+| setup, core_clk, placed, slow corner | >= 0 (milestone bar -50 ps) | -16.6 ps, TNS -63.2 ps | place_wake_fab | within the placement bar, open |
+| setup, fab_clk, placed, slow corner | >= 0 | +96.0 ps | place_wake_fab | met at placement |
 | hold, both modes, both corners | >= 0 | not measured (ideal clocks only) | none | open |
 | core_clk insertion | <= 350 ps | no clock tree yet | none | open |
 | core_clk skew | <= 80 ps | no clock tree yet | none | open |
 | regional gate inputs spread | <= 20 ps | no clock tree yet | none | open |
-| SLVT share | <= 35% of cells | 0% (no clock tree yet) | place_ci_flow | open |
+| SLVT share | <= 35% of cells | 0% (no clock tree yet) | place_wake_fab | open |
 | idle power | <= 15% of full load | not measured | none | open |
 | static IR drop | <= 3% per rail | not measured | none | open |
-| utilization at floorplan | 52% | 52.0% (53.3% placed) | place_ci_flow | met |
-| core | 1.5:1, long side south | 288.3 x 192.2 um (die 292.6 x 196.6) | place_ci_flow | met |
-| global route overflow | 0 | 0 | place_ci_flow | met |
-| cells | about 50,000 planned | 80,109 synthesized, 92,236 placed | synth_lanes | planned size corrected, see runs |
+| utilization at floorplan | 52% | 52.0% (53.2% placed) | place_wake_fab | met |
+| core | 1.5:1, long side south | 288.3 x 192.2 um (die 292.6 x 196.6) | place_wake_fab | met |
+| global route overflow | 0 | 0 | place_wake_fab | met |
+| cells | about 50,000 planned | 80,109 synthesized, 92,155 placed | synth_lanes | planned size corrected, see runs |
 
 ## Tools
 
