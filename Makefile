@@ -12,6 +12,7 @@ REPORTS := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+ROUTER := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 LAYOUT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef $(addsuffix .lef,$(MACRO_MASTERS)))
 
@@ -34,28 +35,28 @@ PLACE_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY ROUTABILITY_DRIVEN TI
 CTS_INPUTS := $(BUILD_DIR)/4_place.odb $(SDC_FILE) flow/corners.tcl flow/cts.tcl flow/report_timing.tcl
 CTS_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS PDN_M8_RES PDN_M9_RES MACRO_MASTERS PLACE_DONT_USE SCAN_ENABLE_PORT \
   CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
-  CTS_ARM_DRIVER CTS_ARM_BUFFER CTS_MACRO_BUFFER CTS_GROUP_SINKS CTS_ARM_REPEAT CTS_BALANCE_ROUNDS CTS_BALANCE_STEP CTS_REG_DELAY_MAX SETUP_MARGIN HOLD_MARGIN \
+  CTS_ARM_DRIVER CTS_ARM_BUFFER CTS_MACRO_BUFFER CTS_GROUP_SINKS CTS_ARM_REPEAT CTS_BALANCE_ROUNDS CTS_BALANCE_STEP CTS_REG_DELAY_MAX CTS_LEAF_STEP CTS_LEAF_BUFFER SETUP_MARGIN HOLD_MARGIN \
   SLEW_MARGIN
 SHIFT_INPUTS := $(BUILD_DIR)/5_cts.odb $(SHIFT_SDC_FILE) flow/corners.tcl flow/shift_repair.tcl flow/clock_check.tcl flow/report_timing.tcl
 SHIFT_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS PDN_M8_RES PDN_M9_RES MACRO_MASTERS PLACE_DONT_USE SCAN_ENABLE_PORT CTS_WIRE_LAYER \
   SHIFT_HOLD_MARGIN
 GRT_INPUTS := $(BUILD_DIR)/5_shift.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/corners.tcl flow/global_route.tcl \
-  flow/grt_shift.tcl flow/grt_check.tcl flow/clock_check.tcl flow/report_timing.tcl
+  flow/grt_shift.tcl flow/port_hold.tcl flow/grt_check.tcl flow/clock_check.tcl flow/report_timing.tcl
 GRT_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS PDN_M8_RES PDN_M9_RES MACRO_MASTERS PLACE_DONT_USE SCAN_ENABLE_PORT \
-  GRT_ADJUSTMENTS SETUP_MARGIN GRT_HOLD_MARGIN GRT_SHIFT_HOLD_MARGIN SLEW_MARGIN
+  GRT_ADJUSTMENTS SETUP_MARGIN GRT_HOLD_MARGIN GRT_SHIFT_HOLD_MARGIN PORT_HOLD_MARGIN PORT_DELAY_BUFFER SLEW_MARGIN
 ROUTE_INPUTS := $(BUILD_DIR)/6_grt.odb flow/corners.tcl flow/detail_route.tcl
 ROUTE_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS DROUTE_END_ITER
-ECO_INPUTS := $(SDC_FILE) $(SHIFT_SDC_FILE) flow/corners.tcl flow/names.tcl flow/eco.tcl flow/clock_check.tcl \
+ECO_INPUTS := $(SDC_FILE) $(SHIFT_SDC_FILE) flow/corners.tcl flow/names.tcl flow/eco.tcl flow/port_hold.tcl flow/clock_check.tcl \
   flow/report_timing.tcl
 ECO_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS PDN_M8_RES PDN_M9_RES MACRO_MASTERS PLACE_DONT_USE SCAN_ENABLE_PORT \
-  GRT_ADJUSTMENTS SETUP_MARGIN SLEW_MARGIN ECO_REPAIR ECO_HOLD_MARGIN DROUTE_END_ITER
+  GRT_ADJUSTMENTS SETUP_MARGIN SLEW_MARGIN ECO_REPAIR ECO_HOLD_MARGIN ECO_SHIFT_HOLD_MARGIN PORT_DELAY_BUFFER DROUTE_END_ITER
 FINAL_INPUTS := $(BUILD_DIR)/7_eco.odb $(SDC_FILE) flow/corners.tcl flow/names.tcl flow/final.tcl flow/report_timing.tcl flow/gds.py
 FINAL_SETTINGS := FILL_CELLS TAP_CELL PDN_M8_RES PDN_M9_RES MACRO_MASTERS
 CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
   asap7sc7p5t_28_SL_220121a.gds)
 
 # Comments at the end of a setting leave trailing blanks in its value.
-$(foreach v,THREADS BUILD_DIR SDC_FILE SHIFT_SDC_FILE $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) \
+$(foreach v,THREADS ROUTE_THREADS BUILD_DIR SDC_FILE SHIFT_SDC_FILE $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) \
   $(PLACE_SETTINGS) $(CTS_SETTINGS) $(SHIFT_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(FINAL_SETTINGS),$(eval $(v) := $(strip $($(v)))))
 
 # A stage's hash covers the content of its inputs and its settings. The file is rewritten only when
@@ -163,7 +164,7 @@ $(BUILD_DIR)/.route.sha: FORCE $(BUILD_DIR)/6_grt.odb
 	$(call stage_hash,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
 
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/.route.sha
-	$(call run_step,7_route,$(OPENROAD) flow/detail_route.tcl)
+	$(call run_step,7_route,$(ROUTER) flow/detail_route.tcl)
 
 # ECO ROUNDS ON THE ROUTED DATABASE
 # A functional-mode round, then a shift-mode round; each passes the database on unchanged when its
@@ -174,13 +175,13 @@ $(BUILD_DIR)/.eco_func.sha: FORCE $(BUILD_DIR)/7_route.odb
 	$(call stage_hash,$(BUILD_DIR)/7_route.odb $(ECO_INPUTS),$(ECO_SETTINGS))
 
 $(BUILD_DIR)/7_eco_func.odb: $(BUILD_DIR)/.eco_func.sha
-	$(call run_step,7_eco_func,env ECO_MODE=func ECO_INPUT=7_route ECO_STAGE=7_eco_func $(OPENROAD) flow/eco.tcl)
+	$(call run_step,7_eco_func,env ECO_MODE=func ECO_INPUT=7_route ECO_STAGE=7_eco_func $(ROUTER) flow/eco.tcl)
 
 $(BUILD_DIR)/.eco_shift.sha: FORCE $(BUILD_DIR)/7_eco_func.odb
 	$(call stage_hash,$(BUILD_DIR)/7_eco_func.odb $(ECO_INPUTS),$(ECO_SETTINGS))
 
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/.eco_shift.sha
-	$(call run_step,7_eco_shift,env ECO_MODE=shift ECO_INPUT=7_eco_func ECO_STAGE=7_eco $(OPENROAD) flow/eco.tcl)
+	$(call run_step,7_eco_shift,env ECO_MODE=shift ECO_INPUT=7_eco_func ECO_STAGE=7_eco $(ROUTER) flow/eco.tcl)
 
 # FILL, OUTPUTS AND GDS
 final: $(BUILD_DIR)/6_final.gds

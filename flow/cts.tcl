@@ -297,6 +297,9 @@ proc group_arrivals {root} {
   }
   return [lsort -real $arrivals]
 }
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
@@ -342,6 +345,74 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
 }
 puts $balance_log "delay buffers added $added"
 
+# LEAF BALANCING
+# The tree builder hangs some sinks of a group a level or two above the rest. In route_fix the
+# ring-control group rc_1 (264 sinks) spread from 290.2 to 344.9 ps at this stage, and its flop
+# access_wdata[105], on a leaf net two levels below the arm, arrived 51 ps before the branch's mean
+# at sign-off, which set the core_clk skew. Each leaf net whose register sinks arrive on average
+# more than the leaf step before their clock's target gets a delay buffer in front of those sinks,
+# a round at a time. Tree buffers on the same net keep their place. SRAM clock pins are left to the
+# SRAM step below, since a delay buffer in front of one slowed it by 38 ps against the 25 fF pin.
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![is_tree_buffer [$iterm getInst]] && ![string match ICG* [$master getName]] \
+        && ![$master isBlock]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+set leaf_master [$db findMaster $::env(CTS_LEAF_BUFFER)]
+set leaf_added 0
+for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
+  set moved 0
+  dict for {name group} $groups {
+    set clock [dict get $clock_of [lindex $group 0]]
+    foreach net [branch_nets [lindex $group 1]] {
+      set sinks [leaf_sinks $net]
+      if {[llength $sinks] == 0} {
+        continue
+      }
+      set arrivals {}
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $sinks {
+        lappend arrivals [pin_arrival $iterm]
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set early [expr {[dict get $target $clock] - [mean $arrivals]}]
+      if {$early <= $::env(CTS_LEAF_STEP)} {
+        continue
+      }
+      set count [llength $sinks]
+      set delayed [new_clock_net $block clock_leaf_delay_$leaf_added]
+      new_buffer $block $leaf_master u_clock_leaf_delay_$leaf_added \
+        [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] $net $delayed
+      foreach iterm $sinks {
+        $iterm connect $delayed
+      }
+      puts $balance_log [format "round %2d %-10s leaf net %-40s %3d sinks %6.1f ps before the target" $round $name \
+        [$net getName] $count $early]
+      incr leaf_added
+      incr moved
+    }
+  }
+  if {!$moved} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts $balance_log "leaf delay buffers added $leaf_added"
+dict for {name group} $groups {
+  set arrivals [group_arrivals [lindex $group 1]]
+  puts $balance_log [format "after leaf balancing %-10s sinks %5d min %6.1f mean %6.1f max %6.1f ps" $name \
+    [llength $arrivals] [lindex $arrivals 0] [mean $arrivals] [lindex $arrivals end]]
+}
+
 # REG_CLK LATENCY
 # In shift mode scan_clk drives all three trees, and the register port's flops were clocked about
 # 190 ps before ring control's (route_shift). Every register write path then took that much hold
@@ -376,9 +447,6 @@ while {$reg_added < $::env(CTS_REG_DELAY_MAX)} {
 # SRAM CLOCK PINS
 # An SRAM buffer and its wire come after a leaf level, so the SRAM is clocked late. Each buffer's
 # input moves up the tree, a level at a time, while that brings the pin nearer its clock's target.
-proc pin_arrival {iterm} {
-  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-}
 foreach {iterm branch} $macro_clocks {
   set target_arrival [dict get $target core]
   set buffer [[[$iterm getNet] getFirstOutput] getInst]

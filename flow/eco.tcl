@@ -60,11 +60,15 @@ proc misses {log label} {
   flush $log
   return [list $setup $hold $slews $caps]
 }
+set hold_margin [expr {$mode eq "shift" ? $::env(ECO_SHIFT_HOLD_MARGIN) : $::env(ECO_HOLD_MARGIN)}]
 set log [open $reports/${stage}.rpt w]
-puts $log "mode $mode, input $::env(ECO_INPUT), setup margin $::env(SETUP_MARGIN) ps, hold margin $::env(ECO_HOLD_MARGIN) ps"
+puts $log "mode $mode, input $::env(ECO_INPUT), setup margin $::env(SETUP_MARGIN) ps, hold margin $hold_margin ps"
 lassign [misses $log before] setup hold slews caps
 set repair_setup [expr {$mode eq "func" && $setup < 0}]
-set repair_hold [expr {$hold < 0}]
+# Hold is repaired below its margin. Functional hold here equalled sign-off's on route_fix (+3.5 ps
+# at FF), while sign-off read shift-mode hold at FF 6.4 ps below this extraction (-3.3 against
+# +3.1 ps), so shift mode has a margin of its own.
+set repair_hold [expr {$hold < $hold_margin}]
 set repair_slew [expr {$mode eq "func" && ($slews > 0 || $caps > 0)}]
 
 # A trunk routed at double width breaks the deck's rule against even multiples of the minimum
@@ -213,7 +217,9 @@ if {$repair_setup} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 }
 if {$repair_hold} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  repair_timing -hold -hold_margin $hold_margin
+  source flow/port_hold.tcl
+  repair_port_min_paths $log $hold_margin $::env(PORT_DELAY_BUFFER) 1 0
 }
 
 # LEGALIZE

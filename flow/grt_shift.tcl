@@ -40,6 +40,10 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 check_placement -verbose
 puts $log "repair with a hold margin of $::env(GRT_SHIFT_HOLD_MARGIN) ps added [expr {[llength [get_cells -quiet hold*]] - $before}] hold buffers"
+
+source flow/port_hold.tcl
+repair_port_min_paths $log $::env(PORT_HOLD_MARGIN) $::env(PORT_DELAY_BUFFER) 3 1
+check_placement -verbose
 foreach scene {slow fast} {
   slack_summary $log $scene min
 }

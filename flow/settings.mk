@@ -1,5 +1,8 @@
 # TOOLS
 export THREADS ?= 8
+# The detailed router and the ECO rounds take a count of their own: route_fix's router ran 88 minutes
+# at 11 threads with a 37.5 GB peak, so nothing else large runs beside it.
+export ROUTE_THREADS ?= $(THREADS)
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export TOP ?= tnr_top
 export MACRO_MASTERS ?= fakeram_256x128 fakeram7_64x28
@@ -95,6 +98,8 @@ export CTS_ARM_REPEAT ?= 90                # um between arm repeaters
 export CTS_BALANCE_ROUNDS ?= 12
 export CTS_BALANCE_STEP ?= 10              # ps between a group mean and the target, half a delay stage
 export CTS_REG_DELAY_MAX ?= 16             # delay buffers at the reg_clk root, about 20 ps each
+export CTS_LEAF_STEP ?= 25               # ps a leaf net's mean may lie before its clock's target
+export CTS_LEAF_BUFFER ?= BUFx4_ASAP7_75t_SL # delay in front of an early leaf net's sinks, about 30 ps at SS
 export SETUP_MARGIN ?= 0                   # ps
 export HOLD_MARGIN ?= 15                   # ps, over both corners
 export SLEW_MARGIN ?= 15                   # percent of the slew limit held back by repair_design
@@ -106,6 +111,8 @@ export SLEW_MARGIN ?= 15                   # percent of the slew limit held back
 export SHIFT_HOLD_MARGIN ?= 10             # ps, shift stage
 export GRT_HOLD_MARGIN ?= 15               # ps, functional hold at global route
 export GRT_SHIFT_HOLD_MARGIN ?= 10         # ps, shift-mode hold at global route
+export PORT_HOLD_MARGIN ?= 20              # ps, hold and removal of paths from input ports at global route
+export PORT_DELAY_BUFFER ?= BUFx2_ASAP7_75t_R # delay in front of such an endpoint
 
 # ROUTING
 export GRT_ADJUSTMENTS ?= M2 0.5 M3-M7 0.25  # share of each layer's tracks held back at global route
@@ -115,7 +122,8 @@ export DROUTE_END_ITER ?= 64
 # minutes of pin access. Until one round has run to the end beside no other large job, they pass
 # the routed database on unchanged.
 export ECO_REPAIR ?= 0                    # 1 repairs on the routed database; 0 passes it on unchanged
-export ECO_HOLD_MARGIN ?= 5                # ps, hold repair on the extracted routed database
+export ECO_HOLD_MARGIN ?= 0                # ps, functional hold repair on the extracted routed database
+export ECO_SHIFT_HOLD_MARGIN ?= 10         # ps, shift-mode hold and port-path repair there
 # Each flavour has its own implant, so each needs fill of its own flavour. Decap cells carry M1
 # inside, which the routed M1 would short, so the fill is plain.
 export FILL_CELLS ?= $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
