@@ -72,3 +72,26 @@ Not done
   error line parsed, the router output captured). It has not met a real router failure.
 * ECO_REPAIR stays 0 in the flow for that reason, and the routed database of route_fix goes to the
   final stage unchanged.
+
+Run eco_alone: one round with the machine to itself
+===================================================
+
+Both rounds on a copy of route_fix's routed database (flow d8cdfb6 with ECO_REPAIR = 1), with no
+other large job on the machine: the func round at 8 threads, the shift round at 4.
+
+* Func round: the extraction read setup +20.6 ps and hold +3.5 ps, equal to sign-off's figures for
+  route_fix, so the round found nothing below its margin (0 ps) and wrote the database unchanged
+  (280 s, 2.9 GB).
+* Shift round: the extraction read hold +3.1 ps, where sign-off read -3.3 ps at FF on the same
+  database; the flow's shift-mode hold at FF is 6.4 ps above sign-off's there, and its removal at
+  fab_rst_n's synchronizer +5.15 ps against sign-off's -1.2 ps. At a 10 ps margin the repair put
+  36 hold buffers on 37 endpoints, after which no input-port path was below the margin, and left
+  72 nets to route with the guides of 96,838 routed nets removed. Pin access took 18.9 minutes.
+  The router's iteration 0 then reached 10% at 5.7 minutes and 19.9 GB, and 20% at 12.7 minutes
+  and 36.4 GB, with 0 violations, and was stopped there before it could take the machine's 47 GB.
+
+The router still walks the whole die in iteration 0 and its memory grows with the share of the die
+that it has walked, although 72 of 96,910 nets are to be routed. A round with routing does not fit
+on this machine, so ECO_REPAIR stays 0 and the margins are taken before detailed routing instead:
+input-port paths get 20 ps of hold and removal margin at global route (flow/port_hold.tcl), where
+route_fix's two misses lay.
