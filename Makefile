@@ -12,7 +12,7 @@ REPORTS := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
-ROUTER := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+ROUTER := env THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 LAYOUT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef $(addsuffix .lef,$(MACRO_MASTERS)))
 

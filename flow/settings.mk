@@ -1,7 +1,9 @@
 # TOOLS
 export THREADS ?= 8
 # The detailed router and the ECO rounds take a count of their own: route_fix's router ran 88 minutes
-# at 11 threads with a 37.5 GB peak, so nothing else large runs beside it.
+# at 11 threads with a 37.5 GB peak, so nothing else large runs beside it. Their sessions also get
+# THREADS set to it, since flow/corners.tcl sets the session's count from THREADS (release_1_0's
+# router ran at 8 threads for that reason, 125 minutes).
 export ROUTE_THREADS ?= $(THREADS)
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export TOP ?= tnr_top
