@@ -5,7 +5,7 @@ Awash-TNR SoC integration
 Awash-TNR is delivered as one hard block, ``tnr_top``, built at ``LANES = 4``. It has four clocks,
 three resets, two pixel ports and a vector port on core_clk, an AXI4 master on fab_clk and a
 four-phase register port on reg_clk. The core is 289.7 x 193.3 um, with 2.16 um of die
-margin on each side for the pins (die 293.976 x 197.640 um, run route_fix). The twelve 256x128 macros stand in a row along the north edge, and
+margin on each side for the pins (die 293.976 x 197.640 um, run release_1_0). The twelve 256x128 macros stand in a row along the north edge, and
 the power mesh is on M8 and M9. These notes cover what the SoC needs to place, clock, constrain and
 drive the block. The behaviour at the ports is given in the interface specification.
 
@@ -196,7 +196,7 @@ height, where the four regional gates stand in one row. The trunk has double spa
 default width. Each gate drives arms to groups of about 1,200 sinks, routed on M6 and M7, and the
 arms are balanced so that every group mean lies within 10 ps of the latest. The latencies below are
 late arrivals with the specification's derates, measured by ``make clock-figures`` on the routed
-database of run route_fix with its extracted parasitics.
+database of run release_1_0 with its extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -213,50 +213,71 @@ database of run route_fix with its extracted parasitics.
      -
      -
    * - Hub buffer output
-     - 71.6
-     - 41.7
+     - 71.7
+     - 41.8
      -
      -
    * - FC gate (fetch and cache), in / out
      - 72.5 / 122.8
-     - 42.8 / 67.9
-     - 280.2 / 297.0 / 311.8
-     - 172.0 / 182.4 / 197.2
+     - 42.8 / 67.8
+     - 280.0 / 297.4 / 312.5
+     - 171.7 / 182.6 / 197.1
    * - BL gate (blend lanes), in / out
-     - 72.8 / 110.4
-     - 43.1 / 62.4
-     - 281.7 / 290.9 / 303.6
-     - 172.0 / 180.2 / 188.0
+     - 72.6 / 110.5
+     - 42.9 / 62.3
+     - 281.7 / 290.9 / 303.2
+     - 171.5 / 180.1 / 188.5
    * - WB gate (write-back), in / out
-     - 72.9 / 101.6
-     - 43.2 / 58.9
-     - 292.2 / 308.6 / 328.5
-     - 182.4 / 194.3 / 208.8
+     - 72.7 / 101.4
+     - 43.0 / 58.6
+     - 292.2 / 308.5 / 327.1
+     - 182.3 / 194.1 / 207.2
    * - RC gate (ring control), in / out
-     - 73.0 / 93.4
-     - 43.3 / 55.5
-     - 248.1 / 299.2 / 307.1
-     - 160.4 / 191.6 / 196.8
+     - 72.8 / 93.2
+     - 43.1 / 55.3
+     - 273.6 / 302.1 / 316.1
+     - 175.1 / 193.2 / 202.8
    * - Ungated branch
      -
      -
-     - 285.4 / 294.1 / 304.5
-     - 184.0 / 191.5 / 201.9
+     - 285.2 / 293.9 / 305.0
+     - 183.6 / 191.3 / 201.9
 
-Insertion is 328.5 ps at SS and 208.8 ps at FF, and skew 80.4 ps and 48.4 ps. The SS skew is 0.4 ps
-over the specification's 80 ps, set by a few early ring-control sinks, and is an open item. An SoC
-clock that feeds the block should allow for about 300 ps of mean insertion at SS when it balances
-the block's port flops with its own.
+Insertion is 327.1 ps at SS and 207.2 ps at FF, skew 53.5 ps and 35.6 ps, and the four gate inputs
+lie within 0.3 ps of each other at both corners. The tree stage delays each leaf net that arrives
+more than 25 ps before its clock's target (in release_1_0, eight leaf nets of one ring-control
+group), which took the SS skew from route_fix's 80.4 ps to 53.5 ps. An SoC clock that feeds the
+block should allow for about 300 ps of mean insertion at SS when it balances the block's port flops
+with its own.
 
 The reg_clk tree starts with eight delay buffers after its mux, so that its registers are clocked
 at about core_clk's insertion. In shift mode scan_clk drives all three trees, and this keeps the
 register writes into ring control from needing hold delay. fab_clk has a gated and an ungated branch,
-balanced to each other.
+balanced to each other. On release_1_0's routed database (register clock pins of each clock, late
+arrivals, one corner loaded a session; read with OpenSTA outside ``make``, since
+``make clock-figures`` reports core_clk only):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - Clock
+     - Sinks
+     - SS min / mean / max, skew (ps)
+     - FF min / mean / max, skew (ps)
+   * - fab_clk
+     - 1,435
+     - 259.9 / 266.4 / 280.5, 20.6
+     - 149.5 / 155.6 / 179.0, 29.4
+   * - reg_clk
+     - 81
+     - 302.5 / 304.5 / 306.3, 3.9
+     - 192.6 / 194.7 / 196.5, 3.9
 
 Power and IR drop
 =================
 
-Figures are from run route_fix, on the routed netlist with its extracted parasitics at TT, and rest
+Figures are from run release_1_0, on the routed netlist with its extracted parasitics at TT, and rest
 on the typical-only SRAM views, so they are estimates.
 
 .. list-table::
@@ -270,7 +291,7 @@ on the typical-only SRAM views, so they are estimates.
      - 81.9 mW
      - sign-off power
    * - Idle power (all streams paused)
-     - 5.23 mW, 6.70% of 78.08 mW
+     - 5.23 mW, 6.70% of 78.11 mW
      - make idle-power
    * - Static IR drop, VDD
      - 2.01% (14.1 mV)
@@ -286,9 +307,13 @@ package and grid drop to it.
 Open misses
 ===========
 
-The block is not signed off. The open items of run route_fix are a shift-mode hold miss of 3.3 ps
-at FF on one scan input, a shift-mode removal miss of 1.2 ps on the fab reset synchronizer, and a
-core_clk skew of 80.4 ps at SS against 80 ps. None of them affects the functional mode.
+Release 1.0 is not signed off. Sign-off's run on release_1_0 passed every timing check in both modes
+at all three corners (setup at least +15.3 ps, hold at least +4.1 ps, removal at least +16.2 ps),
+and failed on one electrical item: 17 select inputs of u_ref_reader's rs registers, on one net of
+64 loads driven by a BUFx10, reach a slew of 334.8 ps at FF against the 320 ps Liberty limit
+(306.2 ps at SS). The miss is inside the block and does not touch a port; an SoC that reads the
+block's FF timing view sees the delay of that net as extracted. The block's own project checks all
+pass.
 
 Hand-off views
 ==============
