@@ -352,7 +352,8 @@ puts $balance_log "delay buffers added $added"
 # at sign-off, which set the core_clk skew. Each leaf net whose register sinks arrive on average
 # more than the leaf step before their clock's target gets a delay buffer in front of those sinks,
 # a round at a time. Tree buffers on the same net keep their place. SRAM clock pins are left to the
-# SRAM step below, since a delay buffer in front of one slowed it by 38 ps against the 25 fF pin.
+# SRAM step below: delayed here, two of them went from 38.7 ps before the target to 27.4 and 18.1 ps
+# after it (run leaf_try).
 proc leaf_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {

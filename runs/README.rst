@@ -124,6 +124,16 @@ stage after the tree reads global-route parasitics. Overflow is the global route
      - 0 router violations; deck: no judged marker
      - 102,881
      - 289.7 x 193.3
+   * - release_1_0 (d8cdfb6, make -j 2 signoff from a clean clone, 8 threads throughout)
+     - 6bcf8a8
+     - the whole flow and the whole sign-off run (--record), the project's checks
+     - +15.3 / 0 (sign-off, all clocks and bounds)
+     - +78.3
+     - +4.1 (FF, both modes)
+     - 0
+     - 0 router violations; deck: no judged marker
+     - 102,733
+     - 289.7 x 193.3
 
 Records:
 
@@ -150,8 +160,8 @@ Records:
   gate spread 0.4 ps at the slow corner), and the slew misses left for an ECO. Its picture is
   ``route_hub.png``.
 * ``route_shift.rst``: the RTL of the D3 fix from synthesis to GDS with the shift-mode hold stage,
-  and the stopped ECO round. Its picture is ``route_shift.png``. ``signoff.csv`` holds its sign-off
-  figures, written by ``signoff run --record``.
+  and the stopped ECO round. Its picture is ``route_shift.png``. Its sign-off figures were in
+  ``signoff.csv`` until release_1_0's run replaced them.
 * ``drc_grid.rst``: the three deck rules that route_hub broke, their causes and the grid fix tried
   on a grid-only layout.
 * ``drc_grid_wide.rst``: the grid with eight-row stacks on 0.216 um M5 straps, clean in the deck on a
@@ -167,3 +177,6 @@ Records:
 * route_fix is the RTL of 6bcf8a8 through the flow of this set of fixes, with the detailed route at 11
   threads (88 min, 37.5 GB, 0 violations after the router's iterations). Its picture is
   ``route_fix.png``.
+* ``release_1_0.rst``: release 1.0, one ``make -j 2 signoff`` from a clean clone of d8cdfb6 with the
+  leaf balancing of the tree stage and the port-path margin at global route; sign-off's figures are
+  in ``signoff.csv``. Its picture is ``release_1_0.png``.

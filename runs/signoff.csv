@@ -6,15 +6,16 @@ tnr,bench_load_start_ns,3247
 tnr,bench_resident_latency_cycles,24
 tnr,bench_resident_samples_per_cycle,4
 tnr,bench_samples_per_cycle,3.533
-tnr,cell_area_um2,13580.1
+tnr,cell_area_um2,13339.1
 tnr,core_area_um2,55996.3
 tnr,die_area_um2,58101.4
 tnr,excepted_endpoints,3362
 tnr,exceptions,10
-tnr,hold_slack_ns,-0.082133
+tnr,hold_slack_ns,0.00414
 tnr,max_delays_ns,1
 tnr,period_ns,1
-tnr,setup_slack_ns,0.006318
-tnr,synth_cells,81523
+tnr,power_mw,81.9571
+tnr,setup_slack_ns,0.015305
+tnr,synth_cells,81529
 tnr,timed_endpoints,64267
-tnr,wire_length_um,564048
+tnr,wire_length_um,561897

@@ -11,60 +11,58 @@ SRAM macros and a regionally gated core_clk trunk.
 
 ![Routed block](doc/layout_routed.png)
 
-Routed layout of run route_fix (RTL 6bcf8a8, the frozen RTL 8240d16 with one index rewritten for
-Icarus): the macro row along the north edge, with the fetch and cache logic (blue) under the tile
-data banks, the blend lanes (green), write-back (purple), ring control (yellow) and the AXI bridge
-(teal) by the south pin edge. The clock hub row stands at the centre, 67 um above the south edge.
+Routed layout of release 1.0 (run release_1_0, commit d8cdfb6): the macro row along the north edge,
+with the fetch and cache logic (blue) under the tile data banks, the blend lanes (green),
+write-back (purple), ring control (yellow) and the AXI bridge (teal) by the south pin edge. The
+clock hub row stands at the centre, 67 um above the south edge.
 
 ## Targets and results
 
-Nothing is signed off. The RTL is frozen at commit 8240d16; its one later change (6bcf8a8) rewrites
-the start_hold index of ring_control because Icarus rejected it, and is proved equal by `make
-equiv-ring-control`. The figures below come from run route_fix: RTL 6bcf8a8 through the flow of
-commit 8f24919 from synthesis to GDS (ECO rounds passing the routed database on unchanged), then
-sign-off's layout and timing checks (`signoff run --only ...`, not the whole run and without
-`--record`) and the project's checks on its final database. The RTL-level checks (bench, coverage,
-mutants, size) are sign-off's on the same RTL (run fn_fix). Gate-level simulation and the
-final-netlist RTL check were not rerun on route_fix; their figures are route_shift's. A full `make
-signoff` from a clean checkout has not been run on this flow. SRAM paths and SRAM power rest on
-typical-only views (derated 10% for timing), so those figures are estimates. Every miss is listed
-in signoff/pending with its figure.
+Release 1.0 is commit d8cdfb6, and it is not signed off: sign-off's verdict on its run is SIGNOFF FAIL, with 26 checks passed and two failed, electrical on one slew miss at FF and slack only on two rows of the committed pending list that the run had closed (Open items). Its figures come from run release_1_0: one `make -j 2
+signoff THREADS=8 ROUTE_THREADS=11 SIGNOFF_FLAGS=--record` from a clean clone of d8cdfb6 with an
+empty build/, which built the flow from synthesis to GDS (the detailed route ran at 8 threads, see
+runs/release_1_0.rst), ran the whole sign-off run with `--record` (runs/signoff.csv) and the
+project's checks on the final database. The RTL is the frozen RTL 8240d16 with one later change
+(6bcf8a8), which rewrites the start_hold index of ring_control because Icarus rejected it and is
+proved equal by `make equiv-ring-control`. Later commits change records, documents and the router's
+thread count only. SRAM paths and SRAM power rest on typical-only views (derated 10% for timing), so
+those figures are estimates.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
-| sustained throughput, four 4K60 streams | >= 3.0 samples/cycle | 3.533 | signoff bench, workload run (fn_fix) | met in RTL simulation |
-| resident sample latency | <= 40 cycles | 24 in the workload, 30 at worst over 12 runs | signoff bench (fn_fix) | met in RTL simulation |
-| bench on RTL | all pass | 12 of 12 runs, 18 of 18 items | signoff bench (fn_fix) | met |
-| bench on synthesized and routed netlists | all pass | 24 of 24 items (route_shift); not rerun on route_fix | signoff gatesim | met on route_shift |
-| line and branch coverage | >= 90% each | 99.6% lines, 99.6% branches | signoff coverage (fn_fix) | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20; the two survivors are proved to change no port at their unit's boundary, under stated assumptions | signoff mutants (fn_fix), make formal-mutants | met |
-| setup, func mode, SS / TT / FF | >= 0 | +20.6 / +151.7 / +213.5 ps (worst of all clocks, core_clk at SS into the fill write data) | signoff slack | met |
-| hold, func mode, SS / TT / FF | >= 0 | +27.3 / +14.6 / +3.5 ps | signoff slack | met |
-| setup, shift mode, SS / TT / FF | >= 0 | +2,960 / +3,159 / +3,273 ps | signoff slack | met |
-| hold, shift mode, SS / TT / FF | >= 0 | +17.0 / +5.4 / -3.3 ps (FF: 1 of 31,802 endpoints, scan_in[5] into ring control) | signoff slack | open, pending |
-| removal, shift mode, FF | >= 0 | -1.2 ps on 3 of 10 endpoints (fab_rst_n into its reset synchronizer) | signoff slack | open, pending |
-| slew, capacitance, fanout | Liberty limits | no miss | signoff electrical | met |
-| core_clk insertion, SS / FF | <= 350 ps | 328.5 / 208.8 ps | make clock-figures | met |
-| core_clk skew, SS / FF | <= 80 ps | 80.4 / 48.4 ps | make clock-figures | open, pending (runs/clock_layers.rst) |
-| regional gate inputs spread, SS / FF | <= 20 ps | 0.4 / 0.5 ps | make clock-figures | met |
+| sustained throughput, four 4K60 streams | >= 3.0 samples/cycle | 3.533 | signoff bench, workload run (release_1_0) | met in RTL simulation |
+| resident sample latency | <= 40 cycles | 24 in the workload, 30 at worst over 12 runs | signoff bench (release_1_0) | met in RTL simulation |
+| bench on RTL | all pass | 12 of 12 runs, 18 of 18 items | signoff bench (release_1_0) | met |
+| bench on synthesized and routed netlists | all pass | 24 of 24 items | signoff gatesim (release_1_0) | met |
+| line and branch coverage | >= 90% each | 99.6% lines, 99.6% branches | signoff coverage (release_1_0) | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 20 of 20; the two survivors (7 and 30) are proved to change no port at their unit's boundary, under stated assumptions | signoff mutants (release_1_0), make formal-mutants | met |
+| setup, func mode, SS / TT / FF | >= 0 | +15.3 / +149.9 / +212.7 ps (worst of all clocks and crossing bounds; at SS core_clk from the mv_valid port into the prefetch descriptors) | signoff slack | met |
+| hold, func mode, SS / TT / FF | >= 0 | +23.2 / +15.2 / +4.1 ps | signoff slack | met |
+| setup, shift mode, SS / TT / FF | >= 0 | +2,961 / +3,160 / +3,274 ps | signoff slack | met |
+| hold, shift mode, SS / TT / FF | >= 0 | +23.2 / +15.2 / +4.1 ps (route_fix: -3.3 ps at FF, before the port-path margin) | signoff slack | met |
+| removal, shift mode, SS / FF | >= 0 | +62.7 / +16.2 ps (route_fix: -1.2 ps at FF) | signoff slack | met |
+| slew, capacitance, fanout | Liberty limits | slew: 17 pins over 320 ps at FF in both modes, worst 334.8 ps (306.2 ps at SS), on one 64-load select net of u_ref_reader; capacitance and fanout: no miss | signoff electrical | open, pending |
+| core_clk insertion, SS / FF | <= 350 ps | 327.1 / 207.2 ps | make clock-figures | met |
+| core_clk skew, SS / FF | <= 80 ps | 53.5 / 35.6 ps (route_fix: 80.4 ps at SS, before leaf balancing) | make clock-figures | met |
+| regional gate inputs spread, SS / FF | <= 20 ps | 0.3 / 0.3 ps | make clock-figures | met |
 | regional enable, one flop through at most three gates | <= 3 gates, one flop | FC 2, BL 2, WB 1, RC 2 gates, each from its own run flop | make enable-rule | met |
-| SLVT share | <= 35% of cells | 1.1% | make slvt-share | met |
-| power at full load | reported | 81.9 mW at TT on the workload (Liberty power of cells and macros, 78.2 mW, plus the specification's adder for each 256x128) | signoff power | met, estimate |
-| idle power | <= 15% of full load | 6.70% (5.23 of 78.08 mW, TT) | make idle-power, routed netlist and SPEF | met, estimate |
-| static IR drop | <= 3% per rail | VDD 2.01% (14.1 mV), VSS 2.24% (15.7 mV) at 81.9 mW | signoff ir | met, estimate |
+| SLVT share | <= 35% of cells | 1.1% (1,071 of 94,982 cells) | make slvt-share | met |
+| power at full load | reported | 82.0 mW at TT on the workload, of which 43.3 mW the macros (Liberty power plus the specification's adder for each 256x128) | signoff power (release_1_0) | met, estimate |
+| idle power | <= 15% of full load | 6.70% (5.23 of 78.11 mW, TT) | make idle-power, routed netlist and SPEF | met, estimate |
+| static IR drop | <= 3% per rail | VDD 2.01% (14.1 mV), VSS 2.24% (15.7 mV) at 82.0 mW | signoff ir (release_1_0) | met, estimate |
 | four-state reset simulation | no unknown control output | 12 control outputs known for 3000 ns after reset | make reset-xcheck | met |
 | scan shift | every chain flushes | 8 of 8 chains (15,041 flops) | make scan-shift on the routed netlist | met |
-| DRC (kit deck, 120 of 600 windows) | no class beyond a stock block's | no judged marker; 70,057 markers in 16 rules that stock blocks break too | signoff drc | met |
+| DRC (kit deck, 120 of 600 windows) | no class beyond a stock block's | no judged marker; 70,251 markers in 16 rules that stock blocks break too | signoff drc | met |
 | LVS (pins traced through the GDS), grid, placement, macros | sign-off | pass | signoff lvs, grid, placement, macros | met |
-| routing (technology LEF rules, opens and shorts) | sign-off | not finished on route_fix when this was written (route_shift: pass); the router reported 0 violations | signoff routing | open: not judged on route_fix |
-| structure, crossings, equivalence | sign-off | pass | signoff structure, crossings, equiv | met |
+| routing (technology LEF rules, opens and shorts) | sign-off | pass | signoff routing (release_1_0) | met |
+| structure, crossings, equivalence, final netlist against RTL | sign-off | pass | signoff structure, crossings, equiv, rtl | met |
 | clocks, sdc, constrained, exceptions, corners, parasitics | sign-off | pass | signoff | met |
 | hand-off views agree | view check passes | 22 of 22 items (shift-mode SDCs read with the gates' SE pins held at 0, since OpenSTA passes no clock through a gate with SE at 1) | make views, make view-check | met |
-| global route overflow | 0 | 0 | route_fix global route | met |
-| router violations | 0 | 0 (88 min at 11 threads, 37.5 GB) | route_fix detailed route | met |
-| utilization | 52% at floorplan | 54.7% routed | make utilization | met |
-| die area | <= 58,150 um2 | 58,101 um2 (293.976 x 197.640 um), core 289.7 x 193.3 um | route_fix | met |
-| cells | about 50,000 planned (ceiling in the limits) | 81,529 synthesized, 102,881 routed | route_fix | planned size corrected in runs/synth_lanes.rst |
+| global route overflow | 0 | 0 (14.9% of the routing resource used) | release_1_0 global route | met |
+| router violations | 0 | 0 (125 min at 8 threads, 36.4 GB) | release_1_0 detailed route | met |
+| utilization | 52% at floorplan | 54.6% routed | make utilization | met |
+| die area | <= 58,150 um2 | 58,101 um2 (293.976 x 197.640 um), core 289.7 x 193.3 um | release_1_0 | met |
+| cells | about 50,000 planned (ceiling in the limits) | 81,529 synthesized, 102,733 routed | release_1_0 | planned size corrected in runs/synth_lanes.rst |
 
 ## Tools
 
@@ -81,6 +79,9 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/tnr.toml` coun
     make final            # clock tree, shift-mode hold repair, global and detailed route, the ECO
                           # rounds on the routed database, fill, extraction, GDS (build/tnr)
     make -j 2 signoff     # the whole sign-off run and, beside it, the project's own checks
+    make -j 2 signoff THREADS=8 ROUTE_THREADS=11 SIGNOFF_FLAGS=--record
+                          # the release run from a clean checkout: the router at 11 threads
+                          # (36 GB; nothing else large beside it), the figures into runs/signoff.csv
     make views            # hand-off views in build/tnr/views
     make model            # Murphi models of the cache protocol and its pipeline
 
@@ -112,29 +113,33 @@ reruns when the content of its inputs or settings changes.
   pending list; `doc/`: specification, interface, integration notes, design review, protocol model;
   `runs/`: the run table and records.
 
-## Worst paths (route_fix, sign-off)
+## Worst paths (release_1_0, sign-off)
 
 | class | startpoint | endpoint | slack | main delay items |
 |---|---|---|---|---|
-| setup, func, core_clk, SS | u_ref_reader.rd_en[2] (BL branch, clock 299.0 ps) | u_tile_cache.fill_write_data[114]/D (FC branch, clock 242.6 ps) | +20.6 ps | 56 ps of launch-late clock skew, two hold buffers on the launch flop (66 ps), the fill-row compare and fill_older logic, two BUFx5 fanout buffers (148 ps) |
-| setup, func, fab_clk, SS | not read | not read | +76.8 ps (flow STA on the extracted database) | not read |
-| hold, func, FF | g_blend_group[0].g_lane[3].u_blend_lane.f1_low[4] | u_write_back.set_granule[187]/SI | +3.5 ps | a scan hop from a blend lane into write-back, timed in func mode with scan_en free |
-| hold, shift, FF | scan_in[5] | u_ring_control.g_pair[0].u_pair.read_macro/SI | -3.3 ps | input delay from the reference flop at 182.7 ps, one hold buffer and the port buffer (31 ps), capture clock 218.8 ps through the RC arm |
-| removal, shift, FF | fab_rst_n | u_fab_reset.stable/RESETN | -1.2 ps (3 of 10 endpoints) | the reset port straight into its synchronizer, which the hold passes do not repair |
-| slew, func, SS | | an AO21 input in u_ref_reader's ref_row1[6] logic | 298.5 ps against 320 ps | no miss |
+| setup, func, core_clk, SS | mv_valid (input port, 450 ps after the reference flop's clock at 298.9 ps) | u_prefetch.desc_data[4][19]/D | +15.3 ps | the mv_valid wire buffer (40 ps), the descriptor write-enable AND chain (217 ps), a 27-load buffer (72 ps), the AO22 select (54 ps) and the port-path delay buffer port_delay_17 (31 ps) that global route put in for shift-mode hold from mv_data[20] |
+| setup, func, fab_clk, SS | axi_rvalid (input port) | u_axi_bridge.u_r_fifo.storage[1][17]/D | +78.3 ps | the input budget and the R FIFO write enable |
+| hold, func, FF | g_blend_group[0].g_lane[3].u_blend_lane.f1_low[4] | u_write_back.set_granule[187]/SI | +4.1 ps | a scan hop from a blend lane (BL arm, 157.5 ps) into write-back (WB arm with five delay buffers, 203.1 ps) through one hold buffer |
+| hold, shift, FF | g_blend_group[0].g_lane[3].u_blend_lane.f1_low[4] | u_write_back.set_granule[187]/SI | +4.1 ps | the same scan hop, clocked by scan_clk through the same trees |
+| removal, shift, FF | core_rst_n | u_core_reset.capture/RESETN | +16.2 ps | the reset port into its synchronizer through a port-path delay buffer (fab_rst_n: +20.3 ps) |
+| slew, func and shift, FF | | u_ref_reader.rs_data[10] select OAI22 B1 (and 16 more on the net) | 334.8 ps against 320 ps | place9061 (BUFx10, LVT) driving 64 select pins of the rs registers; 306.2 ps at SS |
 
 ## Open items
 
-- Shift-mode hold misses by 3.3 ps at FF on one scan input, and shift-mode removal by 1.2 ps on the
-  fab reset synchronizer. Both are left for the shift-mode ECO round, which is switched off. The
-  earlier -82 ps miss had its cause in the shift stage, which held scan_en at 1 and so saw no flop
-  behind a clock gate (runs/shift_hold.rst). Shift-stage hold buffers fell from 3,743 to 243.
-- core_clk skew is 80.4 ps at SS against 80. The arms now route on M6 and M7 as planned, which cut
-  insertion by 13 ps, but they were balanced on the tree stage's M5 estimate (runs/clock_layers.rst).
-- The ECO rounds no longer retrack every net, but no round has run to the end: the router passed
-  10.6 GB within three minutes beside a full route and was stopped (runs/eco_guides.rst).
-  ECO_REPAIR stays 0.
-- Gate-level simulation and sign-off's final-netlist RTL check were not rerun on route_fix, and a
-  full `make signoff` from a clean checkout (one run with `--record`) has not been made on this flow.
-  runs/signoff.csv still holds route_shift's figures.
-- Release 1.0 has not been made.
+- Release 1.0 is not signed off. Sign-off's verdict on release_1_0 is SIGNOFF FAIL: 26 checks
+  passed, every timing item passed, and slack and electrical failed on the two items below.
+- Slew at FF: 17 select inputs of u_ref_reader's rs registers reach 334.8 ps against the 320 ps
+  Liberty limit, on one net of 64 loads driven by the repair buffer place9061 (BUFx10, LVT); the
+  same net reads 306.2 ps at SS. The flow repairs slew at global route on its estimate with a 15%
+  margin, and nothing repairs on the routed database. The fix that fits the machine is a swap of
+  that buffer to its SLVT twin, which has the same footprint and pins and needs no rerouting, as a
+  scripted stage on the routed database; it has not been written or run.
+- The sign-off run also failed the pending rows of route_fix's shift-mode hold and removal misses,
+  because release_1_0 closed both (+4.1 ps and +16.2 ps at FF) and a pending row must name a miss.
+  The rows are removed from signoff/pending.
+- The ECO rounds cannot route on this machine: run alone on route_fix, the shift round's router took
+  36.4 GB at 20% of its first iteration, walking the whole die for 72 nets (runs/eco_guides.rst).
+  ECO_REPAIR stays 0, and the margins are taken before detailed routing.
+- The release run's router ran at 8 threads, although the command line set ROUTE_THREADS=11, since
+  the sessions take their thread count from THREADS. Commit e971361 fixes that after the release; to
+  rebuild release_1_0's database exactly, use ROUTE_THREADS=8.
