@@ -24,7 +24,7 @@ empty build/, which built the flow from synthesis to GDS (the detailed route ran
 runs/release_1_0.rst), ran the whole sign-off run with `--record` (runs/signoff.csv) and the
 project's checks on the final database. The RTL is the frozen RTL 8240d16 with one later change
 (6bcf8a8), which rewrites the start_hold index of ring_control because Icarus rejected it and is
-proved equal by `make equiv-ring-control`. Later commits change records, documents and the router's
+proved equal by `make equiv-ring-control`. Later commits change records, documents, one comment of the tree stage and the router's
 thread count only. SRAM paths and SRAM power rest on typical-only views (derated 10% for timing), so
 those figures are estimates.
 
