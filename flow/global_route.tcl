@@ -26,9 +26,10 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 
 # REPAIR AT GLOBAL ROUTE
-# Extracted slews at the slow corner came out up to 12% over the global-route estimate (route_hub),
-# so the slew limit is repaired with a margin.
-repair_design -slew_margin $::env(SLEW_MARGIN)
+# Extracted slews came out up to 12% over the global-route estimate at SS (route_hub) and up to 35%
+# at FF on nets of many densely placed loads (release_1_0), so the slew limit is repaired with a
+# margin of its own at this stage.
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

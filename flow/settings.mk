@@ -104,7 +104,11 @@ export CTS_LEAF_STEP ?= 25               # ps a leaf net's mean may lie before i
 export CTS_LEAF_BUFFER ?= BUFx4_ASAP7_75t_SL # delay in front of an early leaf net's sinks, about 30 ps at SS
 export SETUP_MARGIN ?= 0                   # ps
 export HOLD_MARGIN ?= 15                   # ps, over both corners
-export SLEW_MARGIN ?= 15                   # percent of the slew limit held back by repair_design
+export SLEW_MARGIN ?= 15                   # percent of the slew limit held back by repair_design (tree stage)
+# At global route the estimate read up to 35% below the extraction at FF on dense nets of many
+# loads (release_1_0: 259.5 ps estimated, 334.8 ps extracted on a 64-load select net), against 12%
+# at SS in route_hub, so repair there holds back 30%: 320 ps x 0.70 x 1.35 = 302 ps.
+export GRT_SLEW_MARGIN ?= 30               # percent, repair_design at global route
 # Shift-mode hold is repaired twice: a first cut on the placement estimate, and the rest on the
 # global-route estimate after the functional repair. From global route to extraction, hold moved by
 # up to 21 ps, but by more than 10 ps on under 1% of endpoints (route_shift). A 20 ps margin at
