@@ -134,6 +134,26 @@ stage after the tree reads global-route parasitics. Overflow is the global route
      - 0 router violations; deck: no judged marker
      - 102,733
      - 289.7 x 193.3
+   * - grt11 (c17c54e, the global-route stage alone on release_1_0's 5_shift.odb, 4 threads)
+     - 6bcf8a8
+     - global route
+     - -6.7 / -32.3 (global route, fab_clk to core_clk bound)
+     - +53.5
+     - +14.1 (FF)
+     - 0
+     - n/a
+     - 102,788
+     - 289.7 x 193.3
+   * - release_1_1 (c17c54e, make -j 2 signoff from a clean clone, router at 11 threads)
+     - 6bcf8a8
+     - the whole flow and the whole sign-off run (--record), the project's checks; SIGNOFF PASS
+     - +15.5 / 0 (sign-off, all clocks and bounds)
+     - +78.5
+     - +5.9 (FF, shift), +6.2 (FF, func)
+     - 0
+     - 0 router violations; deck: no judged marker
+     - 102,788
+     - 289.7 x 193.3
 
 Records:
 
@@ -179,4 +199,7 @@ Records:
   ``route_fix.png``.
 * ``release_1_0.rst``: release 1.0, one ``make -j 2 signoff`` from a clean clone of d8cdfb6 with the
   leaf balancing of the tree stage and the port-path margin at global route; sign-off's figures are
-  in ``signoff.csv``. Its picture is ``release_1_0.png``.
+  in ``signoff.csv`` until release_1_1's run replaced them. Its picture is ``release_1_0.png``.
+* ``release_1_1.rst``: release 1.1, one ``make -j 2 signoff`` from a clean clone of c17c54e, whose
+  global route repairs slew with a 30% margin (run grt11 judged it at global route); SIGNOFF PASS,
+  and sign-off's figures are in ``signoff.csv``. Its picture is ``release_1_1.png``.
