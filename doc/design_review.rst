@@ -10,11 +10,11 @@ the Murphi models (Protocol models) that changed the design. Rows A1 to A3 are c
 the first placement.
 
 The last column names the bench run (by its ``+test`` plusarg), the model or the flow run that
-covers each row, and its result. Flow figures are from run release_1_0, which took RTL 6bcf8a8
+covers each row, and its result. Flow figures are from run release_1_1, which took RTL 6bcf8a8
 (the frozen RTL 8240d16 with one index rewritten for Icarus) from synthesis to GDS and through the
 whole sign-off run on extracted parasitics. That sign-off run passed the bench, gate-level
 simulation of the synthesized and final netlists and coverage with the bench of the same commit.
-Figures that still name route_shift were not read again on release_1_0.
+Figures that still name route_shift or release_1_0 were not read again on release_1_1.
 
 The bench figures are from sign-off's bench check with the current bench, whose fab_reset run adds
 the stopped-region case of A3. All twelve runs (workload, smoke_ring, resident_4x, divergent,
@@ -66,7 +66,7 @@ typical-only views and are estimates.
      - LANES = 4 is built, 8 is counted for the record, and the planned size is corrected if it is off.
      - synth_lanes (RTL 6f53b94): 80,109 cells at 4 lanes, 89,691 at 8. Planned size corrected to
        the measured figures. route_shift synthesized the frozen RTL at 4 lanes to 81,523 cells, and
-       release_1_0 synthesized RTL 6bcf8a8 to 81,529.
+       release_1_0 and release_1_1 synthesized RTL 6bcf8a8 to 81,529.
        8 lanes was not synthesized again.
    * - R5
      - A core reset with seven reads outstanding frees the miss table, ID 0 is reused, and the old ID 0
@@ -96,7 +96,7 @@ typical-only views and are estimates.
      - serious
      - A clock_mux on core_clk, fab_clk and reg_clk, and the test enable of each gate on scan_en.
      - scan-shift (every chain flushed with test_mode and scan_en high) on the routed netlist of
-       release_1_0: pass, 8 chains, 15,041 flops. scan-shift-fault on route_shift's netlist: chain 1,
+       release_1_1: pass, 8 chains, 15,041 flops. scan-shift-fault on route_shift's netlist: chain 1,
        which it cuts, fails and the other seven pass.
    * - R9
      - The scan flops have no reset pin. A reset asserted mid-cycle with valid and ready high lets the
@@ -111,15 +111,15 @@ typical-only views and are estimates.
        445 ps of insertion, and the macro clock pins lie up to 285 um from the clock pin.
      - serious
      - Stage budget of 320 ps, SLVT clock cells, arms on M7, macros MX or R180 with clock pins south.
-     - release_1_0, extracted parasitics (clock-figures): insertion 327.1 ps (SS) and 207.2 ps
-       (FF), skew 53.5 and 35.6 ps, gate input spread 0.3 ps at both corners: pass.
+     - release_1_1, extracted parasitics (clock-figures): insertion 329.0 ps (SS) and 209.1 ps
+       (FF), skew 54.2 and 37.0 ps, gate input spread 0.4 ps at both corners: pass.
    * - R11
      - Six pairs of 16.72 + 9 + 16.72 um are 254.6 um against a 259.4 um core, 0.68 um for each of
        seven gaps.
      - serious as drawn
      - Pairs back to back 1 um apart, outer macros flush, core width the larger of outline and row,
        channels narrowed to 7 um at least first.
-     - release_1_0 placed the row in a 289.7 x 193.3 um core (die 294.0 x 197.6 um). Sign-off's
+     - release_1_1 placed the row in a 289.7 x 193.3 um core (die 294.0 x 197.6 um). Sign-off's
        macros and placement checks: pass (no overlap, on grid, legal). The floorplan check runs in
        CI on the same placement (make check-floorplan).
    * - R12
@@ -127,7 +127,7 @@ typical-only views and are estimates.
        532 nets through its mouth.
      - minor
      - Each pair shares write data and muxes its read word in the channel, about 280 nets.
-     - release_1_0 global route: 0 overflow on every layer at 14.9% of the resource. Detailed
+     - release_1_1 global route: 0 overflow on every layer at 14.9% of the resource. Detailed
        route: 0 violations. Overflow at each channel mouth was not reported on its own.
    * - R13
      - The fakeram Liberty already charges 2.69 mW a clocked macro, so adding 3 and 1 mW counts 75.7 mW
@@ -135,7 +135,7 @@ typical-only views and are estimates.
      - minor
      - macro_mw is 0.31 mW for the 256x128 and 0 for the 64x28.
      - With the limits as now locked (no adder for the 64x28), sign-off's power and ir ran on
-       release_1_0's final database: 81.9 mW at TT on the workload and a static drop of 2.01%
+       release_1_1's final database: 81.9 mW at TT on the workload and a static drop of 2.01%
        (VDD) and 2.24% (VSS) against 3%. On route_shift they gave 82.05 mW, of which 43.29 mW was
        the macros, and 2.40% and 2.78%. The figures rest on the typical-only macro views and are
        estimates. The earlier stand-in, make ir-drop, had
@@ -175,12 +175,12 @@ typical-only views and are estimates.
      - serious
      - Enable flops on an always-on arm balanced with the leaves. The enable is timed against the
        earlier gate clock, 715 ps less the gate setup.
-     - release_1_0, extracted: core_clk skew 53.5 ps (SS) and 35.6 ps (FF), gate inputs at 72.5
-       to 72.8 ps (SS). On route_shift the enable flops were clocked at 315.3 ps, and sign-off's
+     - release_1_1, extracted: core_clk skew 54.2 ps (SS) and 37.0 ps (FF), gate inputs at 73.0
+       to 73.4 ps (SS). On route_shift the enable flops were clocked at 315.3 ps, and sign-off's
        STA timed each regional gate enable with setup slack +469.9 ps (WB) to +569.9 ps (FC) at SS
-       and hold slack at least +195.3 ps at FF, in both modes: pass. release_1_0's sign-off slack
-       check passed every gate enable within its all-paths figures (setup at least +15.3 ps, hold
-       at least +4.1 ps); the per-gate slacks were not read again.
+       and hold slack at least +195.3 ps at FF, in both modes: pass. release_1_1's sign-off slack
+       check passed every gate enable within its all-paths figures (setup at least +15.5 ps, hold
+       at least +5.9 ps); the per-gate slacks were not read again.
    * - S6
      - 40,000 cycles are about 78 blocks a stream, all in block row 0. The top edge clamps most windows
        into one tile row, so the run fetches less than a typical frame and overstates the figure.
@@ -269,7 +269,7 @@ typical-only views and are estimates.
        retried beat reads the same address in the next cycle, so no beat is lost or reordered, and
        a line counts as filled only after its last beat is written. A full buffer forces its oldest
        entry, so no fill waits forever.
-     - release_1_0, sign-off: setup slack +15.3 ps at SS over all paths and clocks (an estimate
+     - release_1_1, sign-off: setup slack +15.5 ps at SS over all paths and clocks (an estimate
        where a path has a macro pin). All bench runs and tile_cache assertions: pass. Pipeline
        model with the registered fill write stage, the retried read and the forced oldest entry:
        no error, 317,864 states. A younger entry passing a blocked older one needs three misses

@@ -5,7 +5,7 @@ Awash-TNR SoC integration
 Awash-TNR is delivered as one hard block, ``tnr_top``, built at ``LANES = 4``. It has four clocks,
 three resets, two pixel ports and a vector port on core_clk, an AXI4 master on fab_clk and a
 four-phase register port on reg_clk. The core is 289.7 x 193.3 um, with 2.16 um of die
-margin on each side for the pins (die 293.976 x 197.640 um, run release_1_0). The twelve 256x128 macros stand in a row along the north edge, and
+margin on each side for the pins (die 293.976 x 197.640 um, runs release_1_0 and release_1_1). The twelve 256x128 macros stand in a row along the north edge, and
 the power mesh is on M8 and M9. These notes cover what the SoC needs to place, clock, constrain and
 drive the block. The behaviour at the ports is given in the interface specification.
 
@@ -196,7 +196,7 @@ height, where the four regional gates stand in one row. The trunk has double spa
 default width. Each gate drives arms to groups of about 1,200 sinks, routed on M6 and M7, and the
 arms are balanced so that every group mean lies within 10 ps of the latest. The latencies below are
 late arrivals with the specification's derates, measured by ``make clock-figures`` on the routed
-database of run release_1_0 with its extracted parasitics.
+database of run release_1_1 with its extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -208,52 +208,53 @@ database of run release_1_0 with its extracted parasitics.
      - SS sinks min / mean / max (ps)
      - FF sinks min / mean / max (ps)
    * - core_clk mux output
-     - 39.2
-     - 21.1
+     - 39.6
+     - 21.3
      -
      -
    * - Hub buffer output
-     - 71.7
-     - 41.8
+     - 72.3
+     - 42.2
      -
      -
    * - FC gate (fetch and cache), in / out
-     - 72.5 / 122.8
-     - 42.8 / 67.8
-     - 280.0 / 297.4 / 312.5
-     - 171.7 / 182.6 / 197.1
+     - 73.0 / 123.0
+     - 43.0 / 67.7
+     - 280.7 / 297.8 / 312.1
+     - 172.1 / 182.8 / 198.3
    * - BL gate (blend lanes), in / out
-     - 72.6 / 110.5
-     - 42.9 / 62.3
-     - 281.7 / 290.9 / 303.2
-     - 171.5 / 180.1 / 188.5
+     - 73.2 / 111.9
+     - 43.2 / 62.9
+     - 283.7 / 293.6 / 305.3
+     - 173.7 / 181.4 / 187.5
    * - WB gate (write-back), in / out
-     - 72.7 / 101.4
-     - 43.0 / 58.6
-     - 292.2 / 308.5 / 327.1
-     - 182.3 / 194.1 / 207.2
+     - 73.3 / 101.8
+     - 43.3 / 58.9
+     - 292.2 / 308.8 / 329.0
+     - 182.3 / 194.4 / 209.1
    * - RC gate (ring control), in / out
-     - 72.8 / 93.2
-     - 43.1 / 55.3
-     - 273.6 / 302.1 / 316.1
-     - 175.1 / 193.2 / 202.8
+     - 73.4 / 93.7
+     - 43.4 / 55.6
+     - 274.8 / 303.3 / 317.9
+     - 175.8 / 193.9 / 203.6
    * - Ungated branch
      -
      -
-     - 285.2 / 293.9 / 305.0
-     - 183.6 / 191.3 / 201.9
+     - 286.1 / 294.6 / 305.2
+     - 184.2 / 191.7 / 201.9
 
-Insertion is 327.1 ps at SS and 207.2 ps at FF, skew 53.5 ps and 35.6 ps, and the four gate inputs
-lie within 0.3 ps of each other at both corners. The tree stage delays each leaf net that arrives
-more than 25 ps before its clock's target (in release_1_0, eight leaf nets of one ring-control
-group), which took the SS skew from route_fix's 80.4 ps to 53.5 ps. An SoC clock that feeds the
+Insertion is 329.0 ps at SS and 209.1 ps at FF, skew 54.2 ps and 37.0 ps, and the four gate inputs
+lie within 0.4 ps of each other at both corners. The tree stage delays each leaf net that arrives
+more than 25 ps before its clock's target (in release_1_0 and release_1_1, whose tree stages gave
+identical databases, eight leaf nets of one ring-control group), which took the SS skew from
+route_fix's 80.4 ps to 53.5 ps in release_1_0. An SoC clock that feeds the
 block should allow for about 300 ps of mean insertion at SS when it balances the block's port flops
 with its own.
 
 The reg_clk tree starts with eight delay buffers after its mux, so that its registers are clocked
 at about core_clk's insertion. In shift mode scan_clk drives all three trees, and this keeps the
 register writes into ring control from needing hold delay. fab_clk has a gated and an ungated branch,
-balanced to each other. On release_1_0's routed database (register clock pins of each clock, late
+balanced to each other. On release_1_0's routed database, not read again on release_1_1 (register clock pins of each clock, late
 arrivals, one corner loaded a session; read with OpenSTA outside ``make``, since
 ``make clock-figures`` reports core_clk only):
 
@@ -277,7 +278,7 @@ arrivals, one corner loaded a session; read with OpenSTA outside ``make``, since
 Power and IR drop
 =================
 
-Figures are from run release_1_0, on the routed netlist with its extracted parasitics at TT, and rest
+Figures are from run release_1_1, on the routed netlist with its extracted parasitics at TT, and rest
 on the typical-only SRAM views, so they are estimates.
 
 .. list-table::
@@ -291,7 +292,7 @@ on the typical-only SRAM views, so they are estimates.
      - 81.9 mW
      - sign-off power
    * - Idle power (all streams paused)
-     - 5.23 mW, 6.70% of 78.11 mW
+     - 5.23 mW, 6.70% of 78.10 mW
      - make idle-power
    * - Static IR drop, VDD
      - 2.01% (14.1 mV)
@@ -307,13 +308,11 @@ package and grid drop to it.
 Open misses
 ===========
 
-Release 1.0 is not signed off. Sign-off's run on release_1_0 passed every timing check in both modes
-at all three corners (setup at least +15.3 ps, hold at least +4.1 ps, removal at least +16.2 ps),
-and failed on one electrical item: 17 select inputs of u_ref_reader's rs registers, on one net of
-64 loads driven by a BUFx10, reach a slew of 334.8 ps at FF against the 320 ps Liberty limit
-(306.2 ps at SS). The miss is inside the block and does not touch a port; an SoC that reads the
-block's FF timing view sees the delay of that net as extracted. The block's own project checks all
-pass.
+None. Release 1.1 is signed off: sign-off's run on release_1_1 passed every check, with setup at
+least +15.5 ps, hold at least +5.9 ps and removal at least +17.0 ps in both modes at all three
+corners, and the worst slew 307.2 ps at FF against the 320 ps Liberty limit. Release 1.0 had
+missed that limit at FF on one 64-load net inside the block (334.8 ps); release 1.1 repairs slew
+with a larger margin at global route. The block's own project checks all pass.
 
 Hand-off views
 ==============

@@ -537,9 +537,9 @@ parasitics, so an estimate):
 
 All core_clk sinks must lie within 80 ps of each other (67.9 ps in cts_hub), and the four gate inputs
 within 20 ps (0.2 ps). On placement parasitics the insertion misses its limit by 21 ps. On the
-routed layout of release 1.0 (run release_1_0), with extracted parasitics, it is 327.1 ps at SS and
-207.2 ps at FF, with 53.5 ps and 35.6 ps of skew and 0.3 ps of gate spread, so every clock target is
-met there with 22.9 ps of insertion to spare. The fetch gate drives five arm drivers
+routed layout of release 1.1 (run release_1_1), with extracted parasitics, it is 329.0 ps at SS and
+209.1 ps at FF, with 54.2 ps and 37.0 ps of skew and 0.4 ps of gate spread, so every clock target is
+met there with 21.0 ps of insertion to spare. The fetch gate drives five arm drivers
 and is 38 ps slower than the ring-control gate, which drives two, and every other group is delayed
 to match the fetch groups. The flops in the channels between the north macros and three tile data
 macros are the latest sinks. The mux, hub buffer, gates, arm buffers, delays and tree buffers are
