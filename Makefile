@@ -13,6 +13,7 @@ LOGS := $(BUILD_DIR)/logs
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 ROUTER := env THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+ECO_ROUTER := env THREADS=$(ECO_THREADS) openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 LAYOUT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef $(addsuffix .lef,$(MACRO_MASTERS)))
 
@@ -51,8 +52,8 @@ ROUTE_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS DROUTE_END_ITER
 ECO_INPUTS := $(SDC_FILE) $(SHIFT_SDC_FILE) flow/corners.tcl flow/names.tcl flow/eco.tcl flow/eco_route.tcl flow/port_hold.tcl \
   flow/clock_check.tcl flow/report_timing.tcl
 ECO_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS PDN_M8_RES PDN_M9_RES MACRO_MASTERS PLACE_DONT_USE SCAN_ENABLE_PORT \
-  GRT_ADJUSTMENTS SETUP_MARGIN SLEW_MARGIN ECO_REPAIR ECO_HOLD_MARGIN ECO_SHIFT_HOLD_MARGIN PORT_DELAY_BUFFER DROUTE_END_ITER \
-  ECO_TILE ECO_MARGIN ECO_REACH ECO_ROUTE_ITER ECO_ROUTE_ROUNDS
+  GRT_ADJUSTMENTS ECO_SETUP_MARGIN SLEW_MARGIN ECO_REPAIR ECO_HOLD_MARGIN ECO_SHIFT_HOLD_MARGIN PORT_DELAY_BUFFER DROUTE_END_ITER \
+  ECO_TILE ECO_MARGIN ECO_REACH ECO_ROUTE_ITER ECO_ROUTE_ROUNDS ECO_THREADS ECO_PASS_LIMIT
 FINAL_INPUTS := $(BUILD_DIR)/7_eco.odb $(SDC_FILE) flow/corners.tcl flow/names.tcl flow/final.tcl flow/report_timing.tcl flow/gds.py
 FINAL_SETTINGS := FILL_CELLS TAP_CELL PDN_M8_RES PDN_M9_RES MACRO_MASTERS
 CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
@@ -201,13 +202,17 @@ $(BUILD_DIR)/.eco_func.sha: FORCE $(BUILD_DIR)/7_route.odb
 	$(call stage_hash,$(BUILD_DIR)/7_route.odb $(ECO_INPUTS),$(ECO_SETTINGS))
 
 $(BUILD_DIR)/7_eco_func.odb: $(BUILD_DIR)/.eco_func.sha
-	$(call run_step,7_eco_func,env ECO_MODE=func ECO_INPUT=7_route ECO_STAGE=7_eco_func $(ROUTER) flow/eco.tcl)
+	$(call run_step,7_eco_func,env ECO_PHASE=repair ECO_MODE=func ECO_INPUT=7_route ECO_STAGE=7_eco_func $(OPENROAD) flow/eco.tcl)
+	$(call run_step,7_eco_func_route,env ECO_PHASE=route ECO_MODE=func ECO_INPUT=7_route ECO_STAGE=7_eco_func $(ECO_ROUTER) flow/eco.tcl)
+	$(call run_step,7_eco_func_report,env ECO_PHASE=report ECO_MODE=func ECO_INPUT=7_route ECO_STAGE=7_eco_func $(OPENROAD) flow/eco.tcl)
 
 $(BUILD_DIR)/.eco_shift.sha: FORCE $(BUILD_DIR)/7_eco_func.odb
 	$(call stage_hash,$(BUILD_DIR)/7_eco_func.odb $(ECO_INPUTS),$(ECO_SETTINGS))
 
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/.eco_shift.sha
-	$(call run_step,7_eco_shift,env ECO_MODE=shift ECO_INPUT=7_eco_func ECO_STAGE=7_eco $(ROUTER) flow/eco.tcl)
+	$(call run_step,7_eco_shift,env ECO_PHASE=repair ECO_MODE=shift ECO_INPUT=7_eco_func ECO_STAGE=7_eco $(OPENROAD) flow/eco.tcl)
+	$(call run_step,7_eco_shift_route,env ECO_PHASE=route ECO_MODE=shift ECO_INPUT=7_eco_func ECO_STAGE=7_eco $(ECO_ROUTER) flow/eco.tcl)
+	$(call run_step,7_eco_shift_report,env ECO_PHASE=report ECO_MODE=shift ECO_INPUT=7_eco_func ECO_STAGE=7_eco $(OPENROAD) flow/eco.tcl)
 
 # FILL, OUTPUTS AND GDS
 final: $(BUILD_DIR)/6_final.gds

@@ -1,24 +1,147 @@
-source flow/corners.tcl
-
 # ECO ROUND ON THE ROUTED DATABASE
 # One round in one mode (ECO_MODE func or shift), since a session holds one mode's constraints.
 # The routed database is extracted and timed; where the mode has setup, hold or slew misses they
 # are repaired, only new, resized and rewired cells move, the wires of every net whose pins changed
 # are removed, and the router completes them. A round that finds nothing to repair writes the
 # database unchanged.
+# A round takes three sessions (ECO_PHASE): repair, route and report. The router runs in a session
+# of its own, without constraints, parasitics or the timing graph: in trial_base's functional round,
+# routed in the repair session, the router's second iteration passed 42 GB within 22 s and the
+# session was stopped by the kernel at 49 GB, where the same router step in a session of its own
+# had stayed under 18 GB (run eco_route).
 set build $::env(BUILD_DIR)
 set reports $build/reports
 set mode $::env(ECO_MODE)
 set stage $::env(ECO_STAGE)
-read_db $build/$::env(ECO_INPUT).odb
+set phase $::env(ECO_PHASE)
+source flow/eco_route.tcl
 
-# PASS-THROUGH
-if {!$::env(ECO_REPAIR)} {
-  write_db $build/$::env(ECO_STAGE).odb
+# ROUTE AND REPORT SESSIONS
+# The repair session leaves ${stage}_repair.odb only when it changed the database. The route session
+# runs one session for each router pass on ${stage}_routing.odb, then one that compares the wires.
+set repaired $build/${stage}_repair.odb
+set routing $build/${stage}_routing.odb
+set guide_file $build/${stage}_guides.txt
+set digests $build/${stage}_wires.txt
+set attempts_file $build/${stage}_attempts.txt
+if {$phase eq "route"} {
+  if {![file exists $repaired]} {
+    exit
+  }
+  file copy -force $repaired $routing
+  file delete -force $digests $attempts_file $build/${stage}_done
+  set pass_log $::env(BUILD_DIR)/logs/${stage}_passes.log
+  file delete -force $pass_log
+  for {set pass 1} {$pass <= $::env(ECO_PASS_LIMIT)} {incr pass} {
+    set ::env(ECO_PHASE) pass
+    set ::env(ECO_PASS) $pass
+    exec openroad -no_init -no_splash -exit -threads $::env(ECO_THREADS) flow/eco.tcl >>& $pass_log
+    if {[file exists $build/${stage}_done]} {
+      break
+    }
+  }
+  if {![file exists $build/${stage}_done]} {
+    error "eco: nets still to route after $::env(ECO_PASS_LIMIT) router passes"
+  }
+  set ::env(ECO_PHASE) check
+  exec openroad -no_init -no_splash -exit -threads $::env(ECO_THREADS) flow/eco.tcl >>& $pass_log
   exit
 }
+
+# ONE ROUTER PASS
+if {$phase eq "pass"} {
+  set_thread_count $::env(ECO_THREADS)
+  set log [open $reports/${stage}.rpt a]
+  read_db $routing
+  set pass $::env(ECO_PASS)
+  eco_mark $log "pass $pass: read_db"
+  set block [ord::get_db_block]
+  if {$pass == 1} {
+    file delete -force $build/${stage}_done
+    eco_write_digests $block $digests
+    set bare {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0 && \
+          [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend bare [$net getName]
+      }
+    }
+    if {[llength $bare] > 0} {
+      error "eco: [llength $bare] nets have neither wires nor guides: [lrange $bare 0 9]"
+    }
+    eco_mark $log "wire digests"
+  }
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+  lassign [eco_route_pass $block $guide_file $log $reports/${stage}_drc_$pass.rpt $::env(ECO_TILE) $::env(ECO_MARGIN) \
+    $::env(ECO_REACH) $::env(ECO_ROUTE_ITER)] members violations redo
+
+  # ATTEMPTS
+  # A net is routed at most ECO_ROUTE_ROUNDS times.
+  set attempts {}
+  if {[file exists $attempts_file]} {
+    set file [open $attempts_file]
+    set attempts [read $file]
+    close $file
+  }
+  foreach name $redo {
+    dict incr attempts $name
+    if {[dict get $attempts $name] >= $::env(ECO_ROUTE_ROUNDS)} {
+      error "eco: $name still in a violation after [dict get $attempts $name] router passes"
+    }
+  }
+  set file [open $attempts_file w]
+  puts $file $attempts
+  close $file
+  puts $log [format "pass %d: %d nets routed, %d violations, %d nets to route again" $pass [llength $members] \
+    $violations [llength $redo]]
+  write_db $routing
+  set left 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] > 0} {
+      incr left
+    }
+  }
+  if {$left == 0} {
+    close [open $build/${stage}_done w]
+  }
+  eco_mark $log "pass $pass written, $left nets left"
+  close $log
+  exit
+}
+
+# WIRE CHECK
+if {$phase eq "check"} {
+  set log [open $reports/${stage}.rpt a]
+  read_db $routing
+  set block [ord::get_db_block]
+  lassign [eco_changed_digests $block $digests] count changed
+  puts $log [format "wires of untouched nets changed: %d of %d" [llength $changed] $count]
+  if {[llength $changed] > 0} {
+    puts $log "untouched nets with changed wires: [lrange $changed 0 19]"
+  }
+  close $log
+  write_db $build/$stage.odb
+  exit
+}
+
+source flow/corners.tcl
+if {$phase eq "report"} {
+  if {![file exists $repaired]} {
+    exit
+  }
+  read_db $build/$stage.odb
+} elseif {$phase eq "repair"} {
+  file delete -force $repaired $routing $build/${stage}_done
+  read_db $build/$::env(ECO_INPUT).odb
+  # PASS-THROUGH
+  if {!$::env(ECO_REPAIR)} {
+    write_db $build/$::env(ECO_STAGE).odb
+    exit
+  }
+} else {
+  error "eco: ECO_PHASE must be repair, route or report, not $phase"
+}
 source flow/names.tcl
-source flow/eco_route.tcl
 set db [ord::get_db]
 
 # CONSTRAINTS
@@ -44,9 +167,10 @@ set_layer_rc -layer M9 -resistance $::env(PDN_M9_RES)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(PLACE_DONT_USE)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/${stage}_input.spef
+set spef $build/${stage}_[expr {$phase eq "report" ? "output" : "input"}].spef
+write_spef $spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/${stage}_input.spef
+  read_spef -corner $corner $spef
 }
 
 source flow/report_timing.tcl
@@ -62,13 +186,20 @@ proc misses {log label} {
   return [list $setup $hold $slews $caps]
 }
 set hold_margin [expr {$mode eq "shift" ? $::env(ECO_SHIFT_HOLD_MARGIN) : $::env(ECO_HOLD_MARGIN)}]
+if {$phase eq "report"} {
+  set log [open $reports/${stage}.rpt a]
+  misses $log after
+  close $log
+  exit
+}
 set log [open $reports/${stage}.rpt w]
-puts $log "mode $mode, input $::env(ECO_INPUT), setup margin $::env(SETUP_MARGIN) ps, hold margin $hold_margin ps"
+puts $log "mode $mode, input $::env(ECO_INPUT), setup margin $::env(ECO_SETUP_MARGIN) ps, hold margin $hold_margin ps"
 lassign [misses $log before] setup hold slews caps
-set repair_setup [expr {$mode eq "func" && $setup < 0}]
-# Hold is repaired below its margin. Functional hold here equalled sign-off's on route_fix (+3.5 ps
-# at FF), while sign-off read shift-mode hold at FF 6.4 ps below this extraction (-3.3 against
-# +3.1 ps), so shift mode has a margin of its own.
+# Setup is repaired below its own margin, since the base keeps release 1.1's setup (+15.5 ps at SS)
+# as room for a later change.
+set repair_setup [expr {$mode eq "func" && $setup < $::env(ECO_SETUP_MARGIN)}]
+# Hold is repaired below its margin. On trial_base this extraction read hold at FF equal to sign-off's
+# in both modes (+1.466 ps on the same scan input), and setup at SS equal too (+12.651 ps).
 set repair_hold [expr {$hold < $hold_margin}]
 set repair_slew [expr {$mode eq "func" && ($slews > 0 || $caps > 0)}]
 
@@ -115,7 +246,12 @@ foreach net [$block getNets] {
   }
 }
 
-set wires_before [eco_wire_signatures $block]
+set wired_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set wired_before [$net getName] 1
+  }
+}
 set rerouted {}
 
 # TRUNK RULE
@@ -219,7 +355,7 @@ if {$repair_slew} {
   repair_design -slew_margin $::env(SLEW_MARGIN)
 }
 if {$repair_setup} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 }
 if {$repair_hold} {
   repair_timing -hold -hold_margin $hold_margin
@@ -262,6 +398,14 @@ dict for {name state} $before {
     incr removed
   }
 }
+# Wires that the repair commands removed themselves: a net whose pins they changed.
+set lost 0
+dict for {name _} $wired_before {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    incr lost
+  }
+}
 set destroyed 0
 foreach net [$block getNets] {
   if {[lsearch -exact {POWER GROUND} [$net getSigType]] >= 0 || [$net getWire] eq "NULL"} {
@@ -281,63 +425,15 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-puts $log [format "cells added or resized %d, removed %d; wires removed %d" [llength $changed] $removed $destroyed]
+puts $log [format "cells added or resized %d, removed %d; wires removed by the repair %d, by this script %d" \
+  [llength $changed] $removed $lost $destroyed]
 flush $log
 global_route -end_incremental
 
-# HELD NETS
-# Every net that keeps its wires is held while the changed nets are routed (flow/eco_route.tcl).
-# The guides are written to a file first, for a held net that has to be routed after all.
-set guide_file $build/${stage}_guides.txt
-write_guides $guide_file
-set hold {}
-set to_route 0
-set bare {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    lappend hold [$net getName]
-  } elseif {[llength [$net getGuides]] > 0} {
-    incr to_route
-  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend bare [$net getName]
-  }
-}
-if {[llength $bare] > 0} {
-  error "eco: [llength $bare] nets have neither wires nor guides: [lrange $bare 0 9]"
-}
-set held [eco_hold_nets $block $hold]
-puts $log [format "nets to route %d; nets held %d" $to_route [dict size $held]]
-eco_mark $log "nets held"
-
-# DETAILED ROUTE
-lassign [eco_route $block $held $guide_file $log $reports $stage $::env(ECO_TILE) $::env(ECO_MARGIN) \
-  $::env(ECO_REACH) $::env(ECO_ROUTE_ITER) $::env(ECO_ROUTE_ROUNDS)] held released passes violations
-eco_release_nets $held [dict keys $held] 1
-eco_restore_touch
-odb::dbBlock_destroy [$block findChild eco_held_wires]
-set untouched_changed {}
-foreach name [eco_changed_wires $block $wires_before] {
-  if {![dict exists $rerouted $name]} {
-    lappend untouched_changed $name
-  }
-}
-puts $log [format "router passes %d, violations %d; held nets released %d; wires of untouched nets changed %d of %d" \
-  $passes $violations [llength $released] [llength $untouched_changed] [dict size $wires_before]]
-eco_mark $log "routed"
-
-write_db $build/$stage.odb
-
-# AFTER
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/${stage}_output.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/${stage}_output.spef
-}
-misses $log after
+# GUIDES
+# The guides are written to a file, for a held net that has to be routed after all; the route
+# session reads the database written here.
+eco_save_guides $block $build/${stage}_guides.txt
+write_db $repaired
+eco_mark $log "repair written"
 close $log
-if {$violations > 0} {
-  error "eco: detailed_route left $violations violations, see ${stage}_drc_*.rpt"
-}

@@ -2,12 +2,10 @@
 # The router reads every routed net's wires into each of its work units and runs pin access on every
 # pin of every routed net, so a change of a few nets costs about a full route (eco_alone: 18.9 minutes
 # of pin access, 36.4 GB at 20% of the first iteration). Every net that keeps its wires is therefore
-# held: it is made special with its pins disconnected, so that the router neither reads nor accesses
-# it, and its shapes near the nets being routed are copied as special wires, which the router treats
-# as fixed. The router rewrites every wire of the database from its own model and drops those of
-# special nets, so the held wires are copied beforehand, into a scratch child block, and copied back
-# afterwards, which keeps their encoding exactly. The router runs in tiles, on a gcell grid cut to the
-# nets of each tile.
+# held: it is made special with its pins disconnected and its wire detached, so that the router
+# neither reads nor accesses it, and its shapes near the nets being routed are copied as special
+# wires, which the router treats as fixed. The changed nets are routed a tile at a time, each tile in
+# a session of its own, on a gcell grid and a die area cut to the tile.
 
 # STEP FIGURES
 proc eco_mark {log label} {
@@ -34,27 +32,6 @@ proc eco_wire_signature {wire} {
   return $signature
 }
 
-proc eco_wire_signatures {block} {
-  set signatures {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      dict set signatures [$net getName] [eco_wire_signature [$net getWire]]
-    }
-  }
-  return $signatures
-}
-
-proc eco_changed_wires {block before} {
-  set changed {}
-  dict for {name signature} $before {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL" || [eco_wire_signature [$net getWire]] ne $signature} {
-      lappend changed $name
-    }
-  }
-  return $changed
-}
-
 # PIN BOXES
 proc eco_pin_box {net} {
   set x0 1e12
@@ -78,22 +55,20 @@ proc eco_pin_box {net} {
 }
 
 # HOLD
-# A dict of held nets: name -> net, its pins, its pin box, its copy in the child block, and whether
-# the net carried dont_touch. Instances whose dont_touch had to be cleared are kept in ::eco_touched.
+# A dict of held nets: name -> net, its pins, its pin box, its detached wire, and whether the net
+# carried dont_touch. Instances whose dont_touch had to be cleared are kept in ::eco_touched.
+# The router rewrites the wire of every net that it reads and drops those of special nets, so a held
+# net's wire is detached from the net for the pass and attached again afterwards, unchanged. A copy
+# into a scratch child block came back empty, since dbWire append copies nothing across blocks.
 proc eco_hold_nets {block names} {
   global eco_touched
-  set child [$block findChild eco_held_wires]
-  if {$child eq "NULL"} {
-    set child [odb::dbBlock_create $block eco_held_wires]
-  }
   set held {}
   foreach name $names {
     set net [$block findNet $name]
     set box [eco_pin_box $net]
-    set copy NULL
-    if {[$net getWire] ne "NULL"} {
-      set copy [odb::dbNet_create $child [$net getId]]
-      [odb::dbWire_create $copy] append [$net getWire]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $wire detach
     }
     set touch [$net isDoNotTouch]
     $net setDoNotTouch 0
@@ -110,15 +85,15 @@ proc eco_hold_nets {block names} {
     # Guides of a special net still reach the router.
     $net clearGuides
     $net setSpecial
-    dict set held $name [list $net $pins $box $copy $touch]
+    dict set held $name [list $net $pins $box $wire $touch]
   }
   return $held
 }
 
-# Releases held nets: the pins come back, and with restore the wire comes back from its copy.
-proc eco_release_nets {held names restore} {
+# Releases held nets: the pins and the wire come back.
+proc eco_release_nets {held names} {
   foreach name $names {
-    lassign [dict get $held $name] net pins box copy touch
+    lassign [dict get $held $name] net pins box wire touch
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
@@ -127,10 +102,10 @@ proc eco_release_nets {held names restore} {
       $iterm connect $net
     }
     if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+      error "eco route: held net $name has a wire of the router's"
     }
-    if {$restore && $copy ne "NULL"} {
-      [odb::dbWire_create $net] append [$copy getWire]
+    if {$wire ne "NULL"} {
+      $wire attach $net
     }
     $net setDoNotTouch $touch
   }
@@ -145,28 +120,13 @@ proc eco_restore_touch {} {
   }
 }
 
-# The router drops the wires of special nets, so held nets get theirs back from the copies after
-# each pass. A copy is only stored: its pin references belong to the top block.
-proc eco_restore_wires {held} {
-  dict for {name entry} $held {
-    lassign $entry net pins box copy
-    if {$copy eq "NULL"} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    [odb::dbWire_create $net] append [$copy getWire]
-  }
-}
-
 # Shapes get a truncated end style (STRIPE), so that the router reads each one exactly as drawn.
-proc eco_add_shapes {net} {
+proc eco_add_shapes {net wire} {
   set swire [odb::dbSWire_create $net ROUTED]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   set iterator [odb::dbWirePathItr]
-  $iterator begin [$net getWire]
+  $iterator begin $wire
   while {[$iterator getNextPath $path]} {
     while {[$iterator getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
@@ -183,25 +143,42 @@ proc eco_add_shapes {net} {
   }
 }
 
-proc eco_restore_guides {guide_file nets} {
+# GUIDES
+# A guide carries its via layer and a flag for a guide that reaches a pin. write_guides keeps neither,
+# and guides created again without them leave pins uncovered (DRT-0215, then DRT-0218), so guides are
+# kept with every field.
+proc eco_guide_fields {guide} {
+  set box [$guide getBox]
+  return [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] [$box xMin] [$box yMin] [$box xMax] \
+    [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+}
+
+proc eco_create_guide {net fields} {
   set tech [[ord::get_db] getTech]
+  lassign $fields layer via_layer x0 y0 x1 y1 congested jumper term
+  set rect [odb::new_Rect $x0 $y0 $x1 $y1]
+  set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $rect $congested]
+  odb::delete_Rect $rect
+  $guide setIsJumper $jumper
+  $guide setIsConnectedToTerm $term
+}
+
+proc eco_save_guides {block guide_file} {
+  set file [open $guide_file w]
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      puts $file [list [$net getName] {*}[eco_guide_fields $guide]]
+    }
+  }
+  close $file
+}
+
+proc eco_restore_guides {guide_file nets} {
   set file [open $guide_file]
-  set net NULL
   while {[gets $file line] >= 0} {
-    set fields [split [string trim $line]]
-    if {$line eq "(" || $line eq ")"} {
-      continue
-    }
-    if {[llength $fields] == 1} {
-      set net [expr {[dict exists $nets $line] ? [dict get $nets $line] : "NULL"}]
-      continue
-    }
-    if {$net ne "NULL"} {
-      lassign $fields x1 y1 x2 y2 layer_name
-      set box [odb::new_Rect $x1 $y1 $x2 $y2]
-      set layer [$tech findLayer $layer_name]
-      odb::dbGuide_create $net $layer $layer $box 0
-      odb::delete_Rect $box
+    set name [lindex $line 0]
+    if {[dict exists $nets $name]} {
+      eco_create_guide [dict get $nets $name] [lrange $line 1 end]
     }
   }
   close $file
@@ -219,14 +196,51 @@ proc eco_set_grid {grid x0 nx y0 ny step} {
   $grid addGridPatternY $y0 $ny $step
 }
 
-# ROUTE
-# Nets without wires are grouped by the tile that holds the centre of their guides, and each group is
-# routed alone: the other groups' nets are held for the pass, the held nets whose pins lie within
-# reach of the group get their shapes, and the gcell grid is cut to the group's guides and a margin.
-# A held net named in a violation is released for good (its wire is removed and its guides come back
-# from the file), a routed net named in one loses its wire, and the next round routes them again.
-# Returns the held dict, the released names, the number of passes and the violations left.
-proc eco_route {block held guide_file log reports stage tile_um margin_um reach_um iterations rounds} {
+# WIRE DIGESTS
+# The wires of the routed input are kept as a digest for each net, since the passes run in sessions of
+# their own.
+proc eco_wire_digest {wire} {
+  set words [eco_wire_signature $wire]
+  return [list [llength $words] [zlib crc32 $words] [zlib adler32 $words]]
+}
+
+proc eco_write_digests {block file_name} {
+  set file [open $file_name w]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      puts $file [list [$net getName] {*}[eco_wire_digest [$net getWire]]]
+    }
+  }
+  close $file
+}
+
+proc eco_changed_digests {block file_name} {
+  set changed {}
+  set count 0
+  set file [open $file_name]
+  while {[gets $file line] >= 0} {
+    incr count
+    set name [lindex $line 0]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [eco_wire_digest [$net getWire]] ne [lrange $line 1 end]} {
+      lappend changed $name
+    }
+  }
+  close $file
+  return [list $count $changed]
+}
+
+# ONE PASS
+# Nets without wires are grouped by the tile that holds the centre of their guides, and one pass
+# routes the first group alone: every other net is held, the held nets whose pins lie within reach of
+# the group get their shapes, and the gcell grid and the die area are cut to the group's guides and a
+# margin. Each pass runs in a session of its own, because the router reads the design once a session
+# and afterwards follows only moved and removed cells, so a second pass saw the first pass's held
+# nets still special and without pins (DRT-0215 and DRT-0218 on every pin of the second group).
+# A held net named in a violation is released (its wire is removed and its guides come back from the
+# file), and a routed net named in one loses its wire, so that a later pass routes them again.
+# Returns the group's nets, the violations and the nets to route again.
+proc eco_route_pass {block guide_file log report tile_um margin_um reach_um iterations} {
   set dbu [$block getDbUnitsPerMicron]
   set tile [expr {int($tile_um * $dbu)}]
   set margin [expr {int($margin_um * $dbu)}]
@@ -237,172 +251,142 @@ proc eco_route {block held guide_file log reports stage tile_um margin_um reach_
   set step [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
   set grid_x_end [expr {[lindex $grid_x end] + $step}]
   set grid_y_end [expr {[lindex $grid_y end] + $step}]
-  set released {}
-  set pass 0
-  set violations 0
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set groups {}
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]] == 0} {
-        continue
-      }
-      set xs {}
-      set ys {}
-      foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend xs [$box xMin] [$box xMax]
-        lappend ys [$box yMin] [$box yMax]
-      }
-      set bounds [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-      lassign $bounds x0 y0 x1 y1
-      dict lappend groups [list [expr {($x0 + $x1) / 2 / $tile}] [expr {($y0 + $y1) / 2 / $tile}]] [list [$net getName] $bounds]
-    }
-    if {[dict size $groups] == 0} {
-      break
-    }
 
-    set reports_with_violations {}
-    dict for {key members} $groups {
-      incr pass
+  # GROUPS
+  set groups {}
+  set wired {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      lappend wired [$net getName]
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set bounds [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    lassign $bounds x0 y0 x1 y1
+    dict lappend groups [list [expr {($x0 + $x1) / 2 / $tile}] [expr {($y0 + $y1) / 2 / $tile}]] [list [$net getName] $bounds]
+  }
+  if {[dict size $groups] == 0} {
+    return [list {} 0 {}]
+  }
+  set key [lindex [lsort [dict keys $groups]] 0]
+  set members [dict get $groups $key]
+  set member_names [lmap member $members {lindex $member 0}]
 
-      # Other groups: held without wires, guides kept aside.
-      set others {}
-      set saved_guides {}
-      dict for {other_key other_members} $groups {
-        if {$other_key eq $key} {
+  # HOLD
+  # Nets of the other groups are held without wires, their guides kept aside.
+  set others {}
+  set saved_guides {}
+  dict for {other_key other_members} $groups {
+    if {$other_key eq $key} {
+      continue
+    }
+    foreach member $other_members {
+      set name [lindex $member 0]
+      set net [$block findNet $name]
+      dict set saved_guides $name [lmap guide [$net getGuides] {eco_guide_fields $guide}]
+      $net clearGuides
+      lappend others $name
+    }
+  }
+  set held [eco_hold_nets $block [concat $wired $others]]
+  eco_mark $log "nets held"
+
+  # ROUTER AREA
+  set x0 $grid_x_end
+  set y0 $grid_y_end
+  set x1 0
+  set y1 0
+  foreach member $members {
+    lassign [lindex $member 1] bx0 by0 bx1 by1
+    set x0 [expr {min($x0, $bx0)}]
+    set y0 [expr {min($y0, $by0)}]
+    set x1 [expr {max($x1, $bx1)}]
+    set y1 [expr {max($y1, $by1)}]
+  }
+  set shaped {}
+  dict for {name entry} $held {
+    lassign $entry net pins box wire
+    lassign $box px0 py0 px1 py1
+    if {$wire ne "NULL" && $px1 >= $x0 - $reach && $px0 <= $x1 + $reach && $py1 >= $y0 - $reach && $py0 <= $y1 + $reach} {
+      eco_add_shapes $net $wire
+      lappend shaped $net
+    }
+  }
+  set x0 [expr {max([lindex $grid_x 0], ($x0 - $margin) / $step * $step)}]
+  set y0 [expr {max([lindex $grid_y 0], ($y0 - $margin) / $step * $step)}]
+  set x1 [expr {min($grid_x_end, ($x1 + $margin) / $step * $step + $step)}]
+  set y1 [expr {min($grid_y_end, ($y1 + $margin) / $step * $step + $step)}]
+  eco_set_grid $grid $x0 [expr {($x1 - $x0) / $step}] $y0 [expr {($y1 - $y0) / $step}] $step
+  puts $log [format "pass: %d nets, %d held nets with shapes, router area %.1f x %.1f um at (%.1f, %.1f), %d groups left" \
+    [llength $members] [llength $shaped] [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}] \
+    [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {[dict size $groups] - 1}]]
+  flush $log
+
+  # DETAILED ROUTE
+  # The router stretches the first and last gcell of each direction to the die's edges, so on a cut
+  # grid the workers at its border spanned the rest of the die (15 GB in the first iteration and over
+  # 30 GB in the second for 6 nets in 40 x 18 um). The die area is cut to the grid for the pass.
+  set die [$block getDieArea]
+  set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  $block setDieArea [odb::new_Rect $x0 $y0 $x1 $y1]
+  detailed_route -droute_end_iter $iterations -output_drc $report -verbose 1
+  set violations [detailed_route_num_drvs]
+  $block setDieArea [odb::new_Rect {*}$die_box]
+  eco_set_grid $grid [lindex $grid_x 0] [llength $grid_x] [lindex $grid_y 0] [llength $grid_y] $step
+  eco_mark $log "routed, $violations violations"
+
+  # RELEASE
+  foreach net $shaped {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+  }
+  eco_release_nets $held [dict keys $held]
+  eco_restore_touch
+  dict for {name guides} $saved_guides {
+    set net [$block findNet $name]
+    foreach fields $guides {
+      eco_create_guide $net $fields
+    }
+  }
+
+  # NETS IN VIOLATIONS
+  set redo {}
+  if {$violations > 0} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    foreach {match sources} [regexp -all -inline -line {srcs: (.*)$} $text] {
+      foreach source [split [string trim $sources]] {
+        if {![string match net:* $source]} {
           continue
         }
-        foreach member $other_members {
-          set name [lindex $member 0]
-          if {[dict exists $held $name]} {
-            continue
-          }
-          set net [$block findNet $name]
-          set boxes {}
-          foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            lappend boxes [list [$guide getLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-          }
-          dict set saved_guides $name $boxes
-          $net clearGuides
-          lappend others $name
-        }
-      }
-      set others_held [eco_hold_nets $block $others]
-
-      # Router area and the held shapes within reach of it.
-      set x0 $grid_x_end
-      set y0 $grid_y_end
-      set x1 0
-      set y1 0
-      foreach member $members {
-        lassign [lindex $member 1] bx0 by0 bx1 by1
-        set x0 [expr {min($x0, $bx0)}]
-        set y0 [expr {min($y0, $by0)}]
-        set x1 [expr {max($x1, $bx1)}]
-        set y1 [expr {max($y1, $by1)}]
-      }
-      set shaped {}
-      dict for {name entry} $held {
-        lassign $entry net pins box copy
-        lassign $box px0 py0 px1 py1
-        if {$copy ne "NULL" && $px1 >= $x0 - $reach && $px0 <= $x1 + $reach && $py1 >= $y0 - $reach && $py0 <= $y1 + $reach} {
-          eco_add_shapes $net
-          lappend shaped $net
-        }
-      }
-      set x0 [expr {max([lindex $grid_x 0], ($x0 - $margin) / $step * $step)}]
-      set y0 [expr {max([lindex $grid_y 0], ($y0 - $margin) / $step * $step)}]
-      set x1 [expr {min($grid_x_end, ($x1 + $margin) / $step * $step + $step)}]
-      set y1 [expr {min($grid_y_end, ($y1 + $margin) / $step * $step + $step)}]
-      eco_set_grid $grid $x0 [expr {($x1 - $x0) / $step}] $y0 [expr {($y1 - $y0) / $step}] $step
-      puts $log [format "round %d pass %d: %d nets, %d held nets with shapes, router area %.1f x %.1f um at (%.1f, %.1f)" \
-        $round $pass [llength $members] [llength $shaped] [expr {($x1 - $x0) / double($dbu)}] \
-        [expr {($y1 - $y0) / double($dbu)}] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
-      flush $log
-
-      set report $reports/${stage}_drc_$pass.rpt
-      detailed_route -droute_end_iter $iterations -output_drc $report -verbose 1
-      set violations [detailed_route_num_drvs]
-
-      eco_set_grid $grid [lindex $grid_x 0] [llength $grid_x] [lindex $grid_y 0] [llength $grid_y] $step
-      foreach net $shaped {
-        foreach swire [$net getSWires] {
-          odb::dbSWire_destroy $swire
-        }
-      }
-      eco_restore_wires $held
-      eco_release_nets $others_held $others 0
-      set tech [[ord::get_db] getTech]
-      dict for {name boxes} $saved_guides {
+        set name [string range $source 4 end]
         set net [$block findNet $name]
-        foreach box $boxes {
-          lassign $box layer gx0 gy0 gx1 gy1
-          set rect [odb::new_Rect $gx0 $gy0 $gx1 $gy1]
-          odb::dbGuide_create $net $layer $layer $rect 0
-          odb::delete_Rect $rect
-        }
-      }
-      # Nets routed in this pass are held for the passes after it.
-      set routed {}
-      foreach member $members {
-        set net [$block findNet [lindex $member 0]]
-        if {[$net getWire] ne "NULL"} {
-          lappend routed [$net getName]
-        }
-      }
-      set held [dict merge $held [eco_hold_nets $block $routed]]
-      eco_mark $log "round $round pass $pass, $violations violations"
-      if {$violations > 0} {
-        lappend reports_with_violations $report
-      }
-    }
-    if {![llength $reports_with_violations]} {
-      set violations 0
-      break
-    }
-    if {$round == $rounds} {
-      break
-    }
-
-    # NETS IN VIOLATIONS
-    set to_release {}
-    set to_redo {}
-    foreach report $reports_with_violations {
-      set file [open $report]
-      set text [read $file]
-      close $file
-      foreach {match sources} [regexp -all -inline -line {srcs: (.*)$} $text] {
-        foreach source [split [string trim $sources]] {
-          if {![string match net:* $source]} {
-            continue
-          }
-          set name [string range $source 4 end]
-          if {[dict exists $held $name]} {
-            dict set to_release $name [lindex [dict get $held $name] 0]
-            continue
-          }
-          set net [$block findNet $name]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set to_redo $name $net
-          }
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set redo $name $net
         }
       }
     }
-    eco_release_nets $held [dict keys $to_release] 0
-    foreach name [dict keys $to_release] {
-      dict unset held $name
-      lappend released $name
-    }
-    dict for {name net} $to_redo {
+    dict for {name net} $redo {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+      $net clearGuides
     }
-    eco_restore_guides $guide_file [dict merge $to_release $to_redo]
-    puts $log [format "round %d: %d held nets released, %d routed nets routed again" $round [dict size $to_release] \
-      [dict size $to_redo]]
-    flush $log
+    eco_restore_guides $guide_file $redo
   }
-  return [list $held $released $pass $violations]
+  return [list $member_names $violations [dict keys $redo]]
 }

@@ -139,17 +139,24 @@ export PORT_DELAY_BUFFER ?= BUFx2_ASAP7_75t_R # delay in front of such an endpoi
 # ROUTING
 export GRT_ADJUSTMENTS ?= M2 0.5 M3-M7 0.25  # share of each layer's tracks held back at global route
 export DROUTE_END_ITER ?= 64
-# The rounds route their nets with every other net held (flow/eco_route.tcl), a tile at a time. Pin
-# access then takes seconds, but one tile of 88 nets still peaked at 17.6 GB on release_1_1's
-# database, and no round has run to the end, so they pass the routed database on unchanged.
-export ECO_REPAIR ?= 0                    # 1 repairs on the routed database; 0 passes it on unchanged
+# The rounds route their nets with every other net held (flow/eco_route.tcl), a 100 um tile at a time,
+# each tile in a session of its own. On trial_base's routed database the functional round (15 hold
+# buffers, 3 resized cells, 41 nets) routed in 11.3 minutes with a 5.7 GB peak (run eco_route).
+# The margins come from the same database, whose extraction read setup and hold equal to sign-off's.
+# Functional hold repaired to +10.1 ps read +9.7 ps once routed, so its margin is 12 ps. Setup repaired to +19.0 ps by resizing 3 cells keeps release 1.1's
+# +15.5 ps at SS. Shift-mode hold at FF had 116 endpoints below 14 ps and 2,256 below 16 ps, so 14 ps
+# keeps the round to about 100 buffers.
+export ECO_THREADS ?= 8                   # the ECO router's sessions
+export ECO_REPAIR ?= 1                    # 1 repairs on the routed database; 0 passes it on unchanged
 export ECO_TILE ?= 100                     # um, nets grouped for one router pass
 export ECO_MARGIN ?= 5                     # um of router grid around a pass's guides
 export ECO_REACH ?= 10                     # um, held nets nearer than this to a pass keep their shapes
 export ECO_ROUTE_ITER ?= 3                 # router iterations a pass
-export ECO_ROUTE_ROUNDS ?= 3               # passes over the tiles, held nets in violations released between
-export ECO_HOLD_MARGIN ?= 0                # ps, functional hold repair on the extracted routed database
-export ECO_SHIFT_HOLD_MARGIN ?= 10         # ps, shift-mode hold and port-path repair there
+export ECO_ROUTE_ROUNDS ?= 3               # router passes a net may take, held nets in violations released between
+export ECO_PASS_LIMIT ?= 60                # router passes a round may take
+export ECO_SETUP_MARGIN ?= 18              # ps, functional setup repair on the extracted routed database
+export ECO_HOLD_MARGIN ?= 12               # ps, functional hold repair there
+export ECO_SHIFT_HOLD_MARGIN ?= 14         # ps, shift-mode hold and port-path repair there
 # Each flavour has its own implant, so each needs fill of its own flavour. Decap cells carry M1
 # inside, which the routed M1 would short, so the fill is plain.
 export FILL_CELLS ?= $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
