@@ -272,6 +272,7 @@ signoff-checks: $(BUILD_DIR)/6_final.gds
 
 # PROJECT CHECKS
 -include scripts/*.mk
+include eco/eco.mk
 
 # CHECKS
 check-floorplan: $(BUILD_DIR)/4_place.odb
