@@ -24,12 +24,13 @@ set routing $build/${stage}_routing.odb
 set guide_file $build/${stage}_guides.txt
 set digests $build/${stage}_wires.txt
 set attempts_file $build/${stage}_attempts.txt
+set boxes_file $build/${stage}_boxes.txt
 if {$phase eq "route"} {
   if {![file exists $repaired]} {
     exit
   }
   file copy -force $repaired $routing
-  file delete -force $digests $attempts_file $build/${stage}_done
+  file delete -force $digests $attempts_file $boxes_file $build/${stage}_done
   set pass_log $::env(BUILD_DIR)/logs/${stage}_passes.log
   file delete -force $pass_log
   for {set pass 1} {$pass <= $::env(ECO_PASS_LIMIT)} {incr pass} {
@@ -59,6 +60,7 @@ if {$phase eq "pass"} {
   if {$pass == 1} {
     file delete -force $build/${stage}_done
     eco_write_digests $block $digests
+    eco_write_boxes $block $boxes_file
     set bare {}
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0 && \
@@ -72,7 +74,8 @@ if {$phase eq "pass"} {
     eco_mark $log "wire digests"
   }
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-  lassign [eco_route_pass $block $guide_file $log $reports/${stage}_drc_$pass.rpt $::env(ECO_TILE) $::env(ECO_MARGIN) \
+  lassign [eco_route_pass $block $guide_file [eco_read_boxes $boxes_file] $log $reports/${stage}_drc_$pass.rpt \
+    $::env(ECO_TILE) $::env(ECO_MARGIN) \
     $::env(ECO_REACH) $::env(ECO_ROUTE_ITER)] members violations redo
 
   # ATTEMPTS
@@ -119,6 +122,20 @@ if {$phase eq "check"} {
   if {[llength $changed] > 0} {
     puts $log "untouched nets with changed wires: [lrange $changed 0 19]"
   }
+
+  # GUIDES BACK
+  # Held nets lose their guides for a pass, so every net without guides gets its guides of the
+  # round's start back, for the next round.
+  set bare {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getGuides]] == 0} {
+      dict set bare [$net getName] $net
+    }
+  }
+  set saved [eco_guide_names $guide_file]
+  set restore [dict filter $bare script {name net} {dict exists $saved $name}]
+  eco_restore_guides $guide_file $restore
+  puts $log [format "guides restored on %d nets" [dict size $restore]]
   close $log
   write_db $build/$stage.odb
   exit
@@ -374,7 +391,27 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# STRAP COLUMNS
+# The via stacks from the M2 rails to each M5 strap block the pins of a small cell placed right
+# beneath the strap: a hold buffer there kept a spacing violation to VSS on M3 through 20 router
+# iterations (trial_base, shift round). New and moved cells are kept a buffer's width clear of the
+# straps.
+set pad 270
+set blockages {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
+        lappend blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $pad}] [$box yMin] \
+          [expr {[$box xMax] + $pad}] [$box yMax]]
+      }
+    }
+  }
+}
 detailed_placement
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $status $name] && [$inst getPlacementStatus] eq "LOCKED"} {

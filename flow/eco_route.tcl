@@ -60,12 +60,12 @@ proc eco_pin_box {net} {
 # The router rewrites the wire of every net that it reads and drops those of special nets, so a held
 # net's wire is detached from the net for the pass and attached again afterwards, unchanged. A copy
 # into a scratch child block came back empty, since dbWire append copies nothing across blocks.
-proc eco_hold_nets {block names} {
+proc eco_hold_nets {block names {boxes {}}} {
   global eco_touched
   set held {}
   foreach name $names {
     set net [$block findNet $name]
-    set box [eco_pin_box $net]
+    set box [expr {[dict exists $boxes $name] ? [dict get $boxes $name] : [eco_pin_box $net]}]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       $wire detach
@@ -118,6 +118,54 @@ proc eco_restore_touch {} {
       $inst setDoNotTouch 1
     }
   }
+}
+
+# WIRE BOXES
+# A held net's shapes are added where its pins or its wire come near the tile: a wire can pass far
+# from its pins, and a held net whose shapes were left out was shorted by a new net (trial_base,
+# functional round, pass 5).
+proc eco_wire_box {wire} {
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set x0 [expr {min($x0, [$shape xMin])}]
+      set y0 [expr {min($y0, [$shape yMin])}]
+      set x1 [expr {max($x1, [$shape xMax])}]
+      set y1 [expr {max($y1, [$shape yMax])}]
+    }
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+proc eco_write_boxes {block file_name} {
+  set file [open $file_name w]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lassign [eco_pin_box $net] px0 py0 px1 py1
+      lassign [eco_wire_box [$net getWire]] wx0 wy0 wx1 wy1
+      puts $file [list [$net getName] [expr {min($px0, $wx0)}] [expr {min($py0, $wy0)}] [expr {max($px1, $wx1)}] \
+        [expr {max($py1, $wy1)}]]
+    }
+  }
+  close $file
+}
+
+proc eco_read_boxes {file_name} {
+  set boxes {}
+  set file [open $file_name]
+  while {[gets $file line] >= 0} {
+    dict set boxes [lindex $line 0] [lrange $line 1 end]
+  }
+  close $file
+  return $boxes
 }
 
 # Shapes get a truncated end style (STRIPE), so that the router reads each one exactly as drawn.
@@ -189,6 +237,16 @@ proc eco_restore_guides {guide_file nets} {
   }
 }
 
+proc eco_guide_names {guide_file} {
+  set names {}
+  set file [open $guide_file]
+  while {[gets $file line] >= 0} {
+    dict set names [lindex $line 0] 1
+  }
+  close $file
+  return $names
+}
+
 # ROUTER GRID
 proc eco_set_grid {grid x0 nx y0 ny step} {
   $grid resetGrid
@@ -240,7 +298,7 @@ proc eco_changed_digests {block file_name} {
 # A held net named in a violation is released (its wire is removed and its guides come back from the
 # file), and a routed net named in one loses its wire, so that a later pass routes them again.
 # Returns the group's nets, the violations and the nets to route again.
-proc eco_route_pass {block guide_file log report tile_um margin_um reach_um iterations} {
+proc eco_route_pass {block guide_file boxes log report tile_um margin_um reach_um iterations} {
   set dbu [$block getDbUnitsPerMicron]
   set tile [expr {int($tile_um * $dbu)}]
   set margin [expr {int($margin_um * $dbu)}]
@@ -300,7 +358,7 @@ proc eco_route_pass {block guide_file log report tile_um margin_um reach_um iter
       lappend others $name
     }
   }
-  set held [eco_hold_nets $block [concat $wired $others]]
+  set held [eco_hold_nets $block [concat $wired $others] $boxes]
   eco_mark $log "nets held"
 
   # ROUTER AREA
@@ -380,13 +438,26 @@ proc eco_route_pass {block guide_file log report tile_um margin_um reach_um iter
         }
       }
     }
+    # A net with no saved guides (a held net whose guides a former round dropped) keeps its wire
+    # and stays as it is, and the others in the violation are routed again around it.
+    set saved [eco_guide_names $guide_file]
+    set restore {}
     dict for {name net} $redo {
+      if {![dict exists $saved $name]} {
+        if {[$net getWire] ne "NULL" && $name ni $member_names} {
+          puts $log "$name: in a violation, kept, since no guides were saved for it"
+          dict unset redo $name
+          continue
+        }
+        error "eco route: $name must be routed again but $guide_file has no guides for it"
+      }
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
       $net clearGuides
+      dict set restore $name $net
     }
-    eco_restore_guides $guide_file $redo
+    eco_restore_guides $guide_file $restore
   }
   return [list $member_names $violations [dict keys $redo]]
 }
