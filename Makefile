@@ -194,25 +194,41 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/.route.sha
 	$(call run_step,7_route,$(ROUTER) flow/detail_route.tcl)
 
 # ECO ROUNDS ON THE ROUTED DATABASE
-# A functional-mode round, then a shift-mode round; each passes the database on unchanged when its
-# mode has nothing to repair.
+# Two functional-mode rounds, then two shift-mode rounds. Each passes the database on unchanged when
+# its mode has nothing to repair, and the second round of a mode takes the few endpoints that the
+# first one's routing left under the margin (trial_base's shift round: one scan input at +9.8 ps
+# after a repair to +14.0 ps). The timing after a round is reported for the second rounds.
 eco: $(BUILD_DIR)/7_eco.odb
 
-$(BUILD_DIR)/.eco_func.sha: FORCE $(BUILD_DIR)/7_route.odb
+$(BUILD_DIR)/.eco_func1.sha: FORCE $(BUILD_DIR)/7_route.odb
 	$(call stage_hash,$(BUILD_DIR)/7_route.odb $(ECO_INPUTS),$(ECO_SETTINGS))
 
-$(BUILD_DIR)/7_eco_func.odb: $(BUILD_DIR)/.eco_func.sha
-	$(call run_step,7_eco_func,env ECO_PHASE=repair ECO_MODE=func ECO_INPUT=7_route ECO_STAGE=7_eco_func $(OPENROAD) flow/eco.tcl)
-	$(call run_step,7_eco_func_route,env ECO_PHASE=route ECO_MODE=func ECO_INPUT=7_route ECO_STAGE=7_eco_func $(ECO_ROUTER) flow/eco.tcl)
-	$(call run_step,7_eco_func_report,env ECO_PHASE=report ECO_MODE=func ECO_INPUT=7_route ECO_STAGE=7_eco_func $(OPENROAD) flow/eco.tcl)
+$(BUILD_DIR)/7_eco_func1.odb: $(BUILD_DIR)/.eco_func1.sha
+	$(call run_step,7_eco_func1,env ECO_PHASE=repair ECO_MODE=func ECO_INPUT=7_route ECO_STAGE=7_eco_func1 $(OPENROAD) flow/eco.tcl)
+	$(call run_step,7_eco_func1_route,env ECO_PHASE=route ECO_MODE=func ECO_INPUT=7_route ECO_STAGE=7_eco_func1 $(ECO_ROUTER) flow/eco.tcl)
 
-$(BUILD_DIR)/.eco_shift.sha: FORCE $(BUILD_DIR)/7_eco_func.odb
+$(BUILD_DIR)/.eco_func.sha: FORCE $(BUILD_DIR)/7_eco_func1.odb
+	$(call stage_hash,$(BUILD_DIR)/7_eco_func1.odb $(ECO_INPUTS),$(ECO_SETTINGS))
+
+$(BUILD_DIR)/7_eco_func.odb: $(BUILD_DIR)/.eco_func.sha
+	$(call run_step,7_eco_func,env ECO_PHASE=repair ECO_MODE=func ECO_INPUT=7_eco_func1 ECO_STAGE=7_eco_func $(OPENROAD) flow/eco.tcl)
+	$(call run_step,7_eco_func_route,env ECO_PHASE=route ECO_MODE=func ECO_INPUT=7_eco_func1 ECO_STAGE=7_eco_func $(ECO_ROUTER) flow/eco.tcl)
+	$(call run_step,7_eco_func_report,env ECO_PHASE=report ECO_MODE=func ECO_INPUT=7_eco_func1 ECO_STAGE=7_eco_func $(OPENROAD) flow/eco.tcl)
+
+$(BUILD_DIR)/.eco_shift1.sha: FORCE $(BUILD_DIR)/7_eco_func.odb
 	$(call stage_hash,$(BUILD_DIR)/7_eco_func.odb $(ECO_INPUTS),$(ECO_SETTINGS))
 
+$(BUILD_DIR)/7_eco_shift1.odb: $(BUILD_DIR)/.eco_shift1.sha
+	$(call run_step,7_eco_shift1,env ECO_PHASE=repair ECO_MODE=shift ECO_INPUT=7_eco_func ECO_STAGE=7_eco_shift1 $(OPENROAD) flow/eco.tcl)
+	$(call run_step,7_eco_shift1_route,env ECO_PHASE=route ECO_MODE=shift ECO_INPUT=7_eco_func ECO_STAGE=7_eco_shift1 $(ECO_ROUTER) flow/eco.tcl)
+
+$(BUILD_DIR)/.eco_shift.sha: FORCE $(BUILD_DIR)/7_eco_shift1.odb
+	$(call stage_hash,$(BUILD_DIR)/7_eco_shift1.odb $(ECO_INPUTS),$(ECO_SETTINGS))
+
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/.eco_shift.sha
-	$(call run_step,7_eco_shift,env ECO_PHASE=repair ECO_MODE=shift ECO_INPUT=7_eco_func ECO_STAGE=7_eco $(OPENROAD) flow/eco.tcl)
-	$(call run_step,7_eco_shift_route,env ECO_PHASE=route ECO_MODE=shift ECO_INPUT=7_eco_func ECO_STAGE=7_eco $(ECO_ROUTER) flow/eco.tcl)
-	$(call run_step,7_eco_shift_report,env ECO_PHASE=report ECO_MODE=shift ECO_INPUT=7_eco_func ECO_STAGE=7_eco $(OPENROAD) flow/eco.tcl)
+	$(call run_step,7_eco_shift,env ECO_PHASE=repair ECO_MODE=shift ECO_DIRECT_HOLD=1 ECO_INPUT=7_eco_shift1 ECO_STAGE=7_eco $(OPENROAD) flow/eco.tcl)
+	$(call run_step,7_eco_shift_route,env ECO_PHASE=route ECO_MODE=shift ECO_INPUT=7_eco_shift1 ECO_STAGE=7_eco $(ECO_ROUTER) flow/eco.tcl)
+	$(call run_step,7_eco_shift_report,env ECO_PHASE=report ECO_MODE=shift ECO_INPUT=7_eco_shift1 ECO_STAGE=7_eco $(OPENROAD) flow/eco.tcl)
 
 # FILL, OUTPUTS AND GDS
 final: $(BUILD_DIR)/6_final.gds

@@ -375,9 +375,17 @@ if {$repair_setup} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 }
 if {$repair_hold} {
-  repair_timing -hold -hold_margin $hold_margin
   source flow/port_hold.tcl
-  repair_port_min_paths $log $hold_margin $::env(PORT_DELAY_BUFFER) 1 0
+  # ENDPOINTS LEFT BY A FIRST ROUND
+  # In the second shift-mode round each endpoint still under the margin gets a delay buffer right in
+  # front of it. repair_timing judged such an endpoint repaired on the estimate of a net whose wire
+  # it had removed, while it had buffered a sibling load (trial_base: a scan input at +9.8 ps before
+  # and after a round that reported +14.0 ps). Shift mode has setup to spare for it.
+  if {$mode eq "shift" && [info exists ::env(ECO_DIRECT_HOLD)] && $::env(ECO_DIRECT_HOLD)} {
+    repair_port_min_paths $log $hold_margin $::env(PORT_DELAY_BUFFER) 1 0 0 ${stage}_delay
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  repair_port_min_paths $log $hold_margin $::env(PORT_DELAY_BUFFER) 1 0 1 ${stage}_port_delay
 }
 
 # LEGALIZE

@@ -7,7 +7,8 @@
 # slack than the margin gets a delay buffer of its own in front of it, beside it, a round at a time.
 # With global_routing set, each round routes the new nets incrementally and estimates again; on a
 # routed database one round is run, and the caller legalizes the new cells and routes their nets.
-proc repair_port_min_paths {log margin master_name rounds global_routing} {
+# With ports_only 0 every endpoint under the margin is taken, whatever its startpoint.
+proc repair_port_min_paths {log margin master_name rounds global_routing {ports_only 1} {prefix port_delay}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
@@ -21,7 +22,7 @@ proc repair_port_min_paths {log margin master_name rounds global_routing} {
       set start [get_full_name [get_property $path startpoint]]
       set end [get_property $path endpoint]
       # Ports have no hierarchy separator in this flat netlist; cell pins do.
-      if {[string first / $start] >= 0} {
+      if {$ports_only && [string first / $start] >= 0} {
         continue
       }
       set end_name [get_full_name $end]
@@ -43,16 +44,16 @@ proc repair_port_min_paths {log margin master_name rounds global_routing} {
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "repair_port_min_paths: $end_name is not a connected cell pin"
       }
-      set net [odb::dbNet_create $block port_delay_net_$added]
-      set buffer [odb::dbInst_create $block $master port_delay_$added]
+      set net [odb::dbNet_create $block ${prefix}_net_$added]
+      set buffer [odb::dbInst_create $block $master ${prefix}_$added]
       [$buffer findITerm A] connect [$iterm getNet]
       $iterm disconnect
       $iterm connect $net
       [$buffer findITerm Y] connect $net
       $buffer setLocation {*}[$inst getLocation]
       $buffer setPlacementStatus PLACED
-      puts $log [format "round %d: %s from %s, min slack %.1f ps: delay buffer port_delay_%d" $round $end_name \
-        $start $slack $added]
+      puts $log [format "round %d: %s from %s, min slack %.1f ps: delay buffer %s_%d" $round $end_name \
+        $start $slack $prefix $added]
       incr added
     }
     flush $log
@@ -63,7 +64,7 @@ proc repair_port_min_paths {log margin master_name rounds global_routing} {
     global_route -end_incremental
     estimate_parasitics -global_routing
   }
-  puts $log "port paths: $added delay buffers at a margin of $margin ps"
+  puts $log "[expr {$ports_only ? "port paths" : "endpoints"}]: $added delay buffers at a margin of $margin ps"
   flush $log
   return $added
 }

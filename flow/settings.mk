@@ -143,9 +143,11 @@ export DROUTE_END_ITER ?= 64
 # each tile in a session of its own. On trial_base's routed database the functional round (15 hold
 # buffers, 3 resized cells, 41 nets) routed in 11.3 minutes with a 5.7 GB peak (run eco_route).
 # The margins come from the same database, whose extraction read setup and hold equal to sign-off's.
-# Functional hold repaired to +10.1 ps read +9.7 ps once routed, so its margin is 12 ps. Setup repaired to +19.0 ps by resizing 3 cells keeps release 1.1's
-# +15.5 ps at SS. Shift-mode hold at FF had 116 endpoints below 14 ps and 2,256 below 16 ps, so 14 ps
-# keeps the round to about 100 buffers.
+# Functional hold repaired to +10.1 ps read +9.7 ps once routed, so its margin is 12 ps. Setup
+# repaired to +19.0 ps by resizing 3 cells keeps release 1.1's +15.5 ps at SS. Shift-mode hold at FF
+# had 116 endpoints below 14 ps and 2,256 below 16 ps, so 14 ps keeps the round to about 100
+# buffers. That round (216 nets) routed in 30.8 minutes with a 10.0 GB peak and left one scan input
+# at +9.8 ps, which the second shift-mode round took with a delay buffer of its own (+14.0 ps after).
 export ECO_THREADS ?= 8                   # the ECO router's sessions
 export ECO_REPAIR ?= 1                    # 1 repairs on the routed database; 0 passes it on unchanged
 export ECO_TILE ?= 100                     # um, nets grouped for one router pass

@@ -216,8 +216,11 @@ Records:
 * ``slew_estimate.rst``: why the global-route slew estimate of net11872 rose between release_1_0 and
   release_1_1 (its global route moved to M2 and M3), and the ratio of FF extraction to estimate
   over release_1_1's pins above 240 ps (up to 2.17, beyond what the 30% margin covers).
-* ``eco_route.rst``: why the ECO router walked the whole die and ran pin access on every pin, the
-  held-net route of flow/eco_route.tcl, and its trials on release_1_1's routed database.
+* ``eco_route.rst``: why the ECO router walked the whole die (pin access on every pin, routed wires
+  in every work unit, edge gcells stretched to the die, one design read a session), the held-net
+  route of flow/eco_route.tcl a tile a session, its trials on release_1_1's routed database, and run
+  eco_trial: the ECO rounds of the flow on trial_base's routed database, from which ECO_REPAIR = 1
+  and the ECO margins were taken.
 * ``trial_base.rst``: the base of release 1.2 with spare cells, from synthesis to GDS, for the ECO
   round to be measured on; hold at FF +1.5 ps in the flow's final report. Its picture is
   ``trial_base.png``.

@@ -4,52 +4,204 @@ ECO route on a routed block, eco_route
 
 The ECO rounds could not route on this machine: in eco_alone (release_1_0's route_fix, 72 nets to
 route) pin access took 18.9 minutes and the router's first iteration reached 36.4 GB at 20% of the
-die, where it was stopped. Run eco_route traces both costs and routes a trial round of forced hold
-buffers on release_1_1's routed database (build/tnr/7_route.odb of that run, 96,781 routed nets),
-in scratch OpenROAD sessions at 8 threads unless noted, each alone with the router apart from the
-flow's placement and tree stages.
+die, where it was stopped. Run eco_route traced the costs in scratch OpenROAD sessions on
+release_1_1's routed database (trials x1 to x13), then in the flow's own rounds on trial_base's
+routed database (build/eco_trial, 8 threads). It ended with ECO_REPAIR = 1 for the base flow.
 
-Cause
-=====
+Causes
+======
 
-Both costs come from the nets that keep their wires, not from the few that are routed.
+Five causes were found, one behind the other.
 
 * Pin access covers every pin of every net that the router knows, 354,165 pins of 102,931
   instances, whether or not the net is routed again::
 
     [INFO DRT-0267] cpu time = 01:15:16, elapsed time = 00:18:52, memory = 4891.01 (MB)
 
-* The router reads each routed net's wires as route objects of its own. In the first iteration
-  every work unit of the die (a 7 x 7 gcell box, 3,700 of them) is initialized with the wires that
-  cross it, and a batch keeps a quarter of the die's units in memory until the batch ends. The
-  guides were already removed from routed nets (run eco_guides), so this is the wiring itself::
+* The router reads each routed net's wires as route objects of its own, and in the first iteration
+  every work unit of the die (3,700 of them) is initialized with the wires that cross it::
 
-    Completing 10% with 0 violations.   elapsed time = 00:05:39, memory = 19927.93 (MB).
     Completing 20% with 0 violations.   elapsed time = 00:12:39, memory = 36408.52 (MB).
+
+* The router stretches the first and last gcell of each direction to the die's edges. On a gcell grid
+  cut to a tile, the work units along the cut therefore spanned the rest of the die. For 6 nets in
+  40.5 x 18.2 um of trial_base the first iteration peaked at 15.0 GB, and the second passed 32 GB
+  within 20 s, in a session of its own as in the flow's (where it was killed at 49 GB)::
+
+    Completing 70% with 2 violations.   elapsed time = 00:00:22, memory = 13305.93 (MB).
+    [INFO DRT-0195] Start 1st optimization iteration.
+    Completing 10% with 3 violations.   elapsed time = 00:00:13, memory = 23829.74 (MB).
+
+  This is the "11 GB whatever the tile's area" of the trials on release_1_1.
+
+* The router reads the design once a session and afterwards follows only moved and removed cells.
+  The second tile of a session therefore saw the first tile's held nets still special and without
+  pins, and stopped (DRT-0215 on each pin, then DRT-0218). The x13 crash was the same.
+
+* Held wires were copied into a scratch child block and appended back. dbWire append copies nothing
+  across blocks (ab_ar_ready came back with 0 of its 76 words), so every held wire would have been
+  lost. The round trip reported by the first version of this record did not hold, and its test was
+  not traced again.
+
+Two smaller faults came out on the way. Guides created again lost their via layer and the flag of a
+guide on a pin, which write_guides does not keep either. In trial_base's shift round the incremental
+global route left 6 of 107 changed nets without guides, and a second incremental pass over them
+gave none.
 
 Fix
 ===
 
-flow/eco_route.tcl holds every net that keeps its wires while the changed nets are routed:
+* Every net that keeps its wires is held: made special, its pins disconnected and its wire detached
+  from it, so the router neither reads nor accesses it. Its shapes within 10 um of the tile are
+  added as special wires, which the router takes as fixed. After the pass the wire is attached
+  again, the same object, so it cannot change.
+* The changed nets are grouped by 100 um tiles, and each tile is routed in a session of its own on a
+  gcell grid and a die area cut to its guides and 5 um.
+* Guides are saved and restored with every field (eco_save_guides).
+* A held net named in a violation is released and routed again in a later pass, with its guides from
+  the saved file. A net is routed at most three times.
+* Nets without guides after the incremental global route get guides over their pins' box.
+* Each pass's session keeps a digest of every held wire's words, and a last session compares them,
+  so the report counts the untouched nets whose wires changed.
+* The repair, the passes and the timing after them run in separate sessions (flow/eco.tcl), so the
+  router never shares a session with the parasitics and the timing graph.
 
-* A held net is made special and its pins are disconnected, so the router neither reads its wire
-  nor runs pin access on its pins. With the pins connected the router crashed when it wrote its
-  access points back (signal 11 in dbITerm::setAccessPoint, trial passes x5 and x6).
-* Its shapes near the nets being routed are copied as special wires with truncated ends, which the
-  router takes as fixed shapes exactly as drawn.
-* The router rewrites every wire of the database from its own model and drops those of special
-  nets (trial x7 lost all 96,781). Each held wire is therefore copied into a scratch child block
-  before routing and appended back afterwards. A test on the whole database gave every wire back
-  equal word for word, and the DEF written afterwards equal line for line.
-* The changed nets are grouped in 100 um tiles, and each tile is routed with the gcell grid cut to
-  its guides and 5 um, so the router's first iteration walks the tile, not the die.
-* A held net named in a violation after a pass is released (its wire removed, its guides restored
-  from the file written before) and routed again in the next round, as the DRT-1231 retry did.
-* The round counts every routed net's wire, as stored, before and after, and reports how many
-  nets that the change did not touch have a different wire.
+The reported "wires removed 0" of the first flow round was traced: repair_timing and the buffer
+insertion remove the wires of the nets whose pins they change themselves, so the script found
+none left to remove (trial_base, functional round: 26 removed by the repair, 0 by the script).
 
-Figures
-=======
+Functional round on trial_base
+==============================
+
+Run eco_trial: ``make eco`` stages on trial_base's 7_route.odb with ECO_REPAIR = 1, setup margin 18 ps
+and hold margin 10 ps at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - time
+     - peak memory
+     - result
+   * - repair (extraction, timing, repair, incremental global route)
+     - 346 s
+     - 4.3 GB
+     - setup +12.7 -> +19.0 ps by 3 resized cells; hold +1.5 -> +10.1 ps by 15 buffers on 20 endpoints;
+       41 nets to route
+   * - pass 1, 14 nets, 97.5 x 64.4 um
+     - 173 s
+     - 5.4 GB
+     - 0 violations
+   * - pass 2, 5 nets, 51.3 x 35.3 um
+     - 99 s
+     - 3.6 GB
+     - 0 violations
+   * - pass 3, 6 nets, 22.8 x 96.3 um
+     - 87 s
+     - 3.7 GB
+     - 0 violations
+   * - pass 4, 10 nets, 34.8 x 75.8 um
+     - 115 s
+     - 4.0 GB
+     - 0 violations
+   * - pass 5, 6 nets, 40.5 x 18.2 um
+     - 97 s
+     - 3.7 GB
+     - 1 short between a new net and a held net, both routed again
+   * - pass 6, 2 nets, 29.1 x 13.7 um
+     - 63 s
+     - 3.3 GB
+     - 0 violations
+   * - all passes and the wire check
+     - 679 s
+     - 5.7 GB
+     - 0 violations; wires of untouched nets changed: 1 of 97,174 (the held net of pass 5)
+   * - timing after (extraction)
+     -
+     -
+     - setup +19.0 ps at SS, hold +9.7 ps at FF
+
+Hold repaired to +10.1 ps read +9.7 ps once routed, so the base flow's functional hold margin is
+12 ps. Trial_base's extraction in the flow read setup and hold equal to sign-off's, in both modes
+(sign-off of trial_base's final database, parasitics and slack only: setup +12.651 ps at SS, hold
++1.466 ps at FF in func and in shift on the same scan input, as the flow's figures).
+
+Shift-mode round on trial_base
+==============================
+
+In shift mode at FF, trial_base after the functional round had 4 endpoints below 10 ps, 34 below
+12 ps, 116 below 14 ps, 2,256 below 16 ps and 6,168 below 18 ps. A first try at 18 ps was stopped
+at its repair. The base flow's shift margin is 14 ps, a round of about 100 buffers.
+
+The round at 14 ps (the flow as committed in 28fa729, 8 threads, beside the base run's detailed
+route at 11 threads and a CI run at 4 on the 15 cores) put 100 hold buffers on 116 endpoints, and
+detailed placement moved 7 cells, which left 216 nets to route in 9 passes. Two earlier tries of
+this round found faults that are fixed in that commit: a hold buffer placed under an M5 strap's via
+stack kept an M3 spacing violation to VSS through 20 router iterations, and a held net whose guides
+the functional round had dropped could not be released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - time
+     - peak memory
+     - result
+   * - repair
+     - 240 s
+     - 5.3 GB
+     - hold +7.5 -> 14 ps margin, 100 buffers; every net given guides by the global route
+   * - pass 1, 38 nets, 102.0 x 100.3 um
+     - 318 s
+     - 6.4 GB
+     - 1 short with a held net, both routed again in pass 2
+   * - pass 2, 2 nets
+     - 114 s
+     - 4.2 GB
+     - 0 violations
+   * - pass 3, 13 nets, 86.1 x 86.1 um
+     - 221 s
+     - 4.1 GB
+     - 0 violations
+   * - pass 4, 112 nets, 110.6 x 104.9 um
+     - 539 s
+     - 9.6 GB
+     - 1 violation, 2 nets routed again in pass 5
+   * - passes 5 to 9, 2 to 24 nets each
+     - 40 to 227 s each
+     - 2.6 to 5.4 GB
+     - 0 violations at the end
+   * - all passes and the wire check
+     - 1,851 s (30.8 min)
+     - 10.0 GB
+     - 0 violations; wires of untouched nets changed: 3 of 97,108 (net10156, net20574 and the clock
+       leaf net clknet_leaf_51_clock_arm_bl_2_1, each released after a violation with a new net)
+   * - timing after (extraction)
+     -
+     -
+     - hold +9.8 ps at FF on one scan input (u_tile_cache.fill_data[0][135]/SI); the next endpoint at
+       +13.4 ps (a macro data input), the rest at +14.0 ps or more
+
+A round of 100 cells therefore takes about 40 minutes at 8 threads with the repair and the timing
+after it, and its router stays under 10 GB.
+
+The endpoint at +9.8 ps had been left by repair_timing: it buffered a sibling load of the scan
+input's net and judged the input repaired on the estimate of that net, whose wire it had removed.
+A second round of the same kind left it at +9.8 ps again. Each mode now has a second round
+(Makefile, ECO ROUNDS ON THE ROUTED DATABASE), and the second shift-mode round first puts a delay
+buffer right in front of every endpoint still under the margin, as the global-route stage does for
+port paths. On trial_base that round took 2 buffers (the scan input at +9.8 ps and a macro data input
+at +13.4 ps), routed 3 nets in 2 passes in 243 s with a 3.8 GB peak and changed no untouched wire,
+and shift-mode hold at FF read +14.0 ps after it.
+
+Decision
+========
+
+ECO_REPAIR = 1 in the base flow, with ECO_SETUP_MARGIN = 18 ps, ECO_HOLD_MARGIN = 12 ps and
+ECO_SHIFT_HOLD_MARGIN = 14 ps, ECO_THREADS = 8, and two rounds in each mode.
+
+Earlier trials on release_1_1
+=============================
 
 .. list-table::
    :header-rows: 1
@@ -77,64 +229,25 @@ Figures
      - 18 s
      - 2 min, 27 violations
      - 15.6 GB
-     - 4 violations after the 2nd iteration, crash at write-back (pins connected)
-   * - x8, tile of 36 x 43 um, shapes of 10,011 held nets only
+     - crash at write-back (pins connected)
+   * - x8, tile of 36 x 43 um
      - 20
      - 10 s
      - 2.3 min, 5 violations
      - 12.6 GB
      - crash at write-back (pins connected)
-   * - x10, as x8 with pins disconnected and wires copied, power grid removed (test only)
+   * - x10, as x8 with pins disconnected, power grid removed (test only)
      - 20
      - 12 s
      - 1.5 min, 0 violations
      - 11.9 GB
-     - pass 132 s, no held wire changed
-   * - x11, as x10 with the power grid, 4 threads
-     - 20
-     - 29 s
-     - 2.7 min
-     - 11.0 GB
-     - stopped after the first iteration (memory figure only)
-
-   * - x13, the round as written, 100 buffers over the die (200 nets in 6 tiles), first tile
+     - pass 132 s
+   * - x13, 100 buffers over the die, first tile
      - 88
      - 15 s
      - 2.7 min, 39 violations
      - 17.6 GB in the second iteration
-     - 4 violations after four iterations (8.0 min); the second pass crashed
+     - second tile crashed (a second pass in one session)
 
-The first iteration's memory stays between 11 and 16 GB whatever the tile's area, the thread count
-or the power grid, so about 11 GB of it lies elsewhere than in the walked area. Its cause was not
-found. In x13 the second iteration (4.8 min) is the dearest, and it reached 17.6 GB.
-
-x13's second pass crashed because the nets of the first tile, routed and held by then, were held a
-second time as another tile's nets, whose copy in the child block then had no net to go on. Such
-nets are now left out (flow/eco_route.tcl). The round was not run again: the trial base build's
-detailed route needed the machine's memory.
-
-In the flow, on trial_base
-==========================
-
-The func round (flow/eco.tcl with ECO_REPAIR = 1, ECO_HOLD_MARGIN = 10 ps, 8 threads) ran on
-trial_base's routed database. The extraction read setup +12.7 ps and hold +1.5 ps, and repair put
-15 hold buffers on 20 endpoints, which left 29 nets to route and 97,186 nets held. The first pass
-(6 nets, a router area of 40.5 x 18.2 um, 2,573 held nets with shapes) ended its first iteration
-in 65 s with 3 violations and a peak of 18.0 GB, and its second iteration reached 42.3 GB within
-22 s, when the kernel's out-of-memory killer stopped the session at 49 GB. Nothing else large ran
-on the machine.
-
-The trials above ran in sessions without constraints or parasitics, and their second iterations
-stayed under 18 GB. The round's session also holds both corners' extracted parasitics and the
-timing graph while the router rewrites the database, so the route is to move to a session of its
-own next. The round's report also read "wires removed 0" although the new buffers changed the pins
-of their input nets, which is to be traced before the round is trusted.
-
-Not done
-========
-
-* No round has routed 100 cells to the end, so the round's total time and its router violations
-  are not known. The target is 45 minutes and 16 GB at 8 threads, with no router violation; the
-  first tile alone took 9.8 minutes and 17.6 GB.
-* The release of held nets named in violations was not reached in any trial.
-* ECO_REPAIR stays 0 until a round has run to the end on the trial base build's routed database.
+These trials ran with the cut grid but the full die area, and with held wires copied into a child
+block, so their memory and their "no held wire changed" results are superseded by the figures above.

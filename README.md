@@ -45,10 +45,15 @@ bypassed and filtered frames), backpressure, core_reset, fab_reset and divergent
 while the stream is busy). Each of these runs fails on release 1.1's RTL, and the workload run is
 unchanged (run bench_bypass2).
 
-The ECO route is reworked (runs/eco_route.rst): every net that keeps its wires is held, so pin access
-took 15 to 25 s instead of 18.9 minutes, and the router works a tile at a time. One tile of 88 nets
-routed in 9.8 minutes with a peak of 17.6 GB, against the target of a whole 100-cell round within
-45 minutes and 16 GB. No round has routed to the end yet, so ECO_REPAIR stays 0.
+The ECO rounds now route on this machine (runs/eco_route.rst). Every net that keeps its wires is
+held (special, pins disconnected, wire detached), the changed nets are routed a 100 um tile at a
+time, each tile in an OpenROAD session of its own on a gcell grid and a die area cut to the tile,
+and the router never shares a session with the timing data. On trial_base's routed database the
+functional round (15 hold buffers and 3 resized cells, 41 nets) routed in 11.3 minutes with a peak
+of 5.7 GB and no violation, and changed the wires of 1 of 97,174 untouched nets. ECO_REPAIR is
+therefore 1 in the base flow, with margins of 18 ps for setup, 12 ps for hold and 14 ps for
+shift-mode hold, chosen on the same database, whose extraction read the same setup and hold as
+sign-off.
 
 ## Targets and results
 
@@ -174,12 +179,8 @@ reruns when the content of its inputs or settings changes.
   cone read up to 295.3 ps on the global-route estimate, which repair_design did not take, because
   the global route that repair_design judged ran on upper layers and a later one moved the net to
   M2 and M3 (runs/slew_estimate.rst).
-- The ECO rounds now hold every routed net and route a tile at a time (flow/eco_route.tcl,
-  runs/eco_route.rst). Pin access fell from 18.9 minutes to 15 to 25 s, but one tile of 88 nets
-  still peaked at 17.6 GB, over the 16 GB target, and the func round on trial_base's database (15
-  hold buffers) was stopped by the out-of-memory killer at 49 GB in its first pass's second
-  iteration, in a session that also held the timing data. No round has routed to the end, so
-  ECO_REPAIR stays 0 and the margins are taken before detailed routing.
+- The ECO rounds route (runs/eco_route.rst) and ECO_REPAIR is 1, but a whole base run with them has
+  not yet finished.
 - The global-route slew margin of 30% does not cover the worst ratio of extraction to estimate on
   release_1_1 (2.17 on a scan-enable pin, 69 of 229 pins above 240 ps beyond the 1.43 that 30%
   covers; runs/slew_estimate.rst). release_1_1 passed because those pins had low estimates.
