@@ -326,8 +326,9 @@ typical-only views and are estimates.
      - serious
      - dont_touch on spare gates and tie cells only. The flops are fixed, clocked by their region's
        clock and free through the tree stage.
-     - Spare table (make spare-table) of the trial base build, with each spare's type and place
-       checked against the final database: not yet run.
+     - Spare table (make spare-table) of run trial_base: all 1,120 spares keep their type and
+       place from placement to the final database, and every spare flop has a clock. On base_1_2:
+       not yet run.
    * - E4
      - Base hold at FF is +5.9 ps (shift) and +6.2 ps (func). An ECO route that moves neighbouring
        wires shifts slack by several ps, and with the base layers frozen no hold buffer can be added.
@@ -335,15 +336,18 @@ typical-only views and are estimates.
      - base_1_2 keeps at least +10 ps of FF hold in both modes, the spare mix has buffers that serve
        as hold delay, and the ECO routes only the changed nets with every other net held
        (flow/eco_route.tcl).
-     - The ECO run's hold per mode and corner before and after, and its count of untouched wires
-       changed: not yet run.
+     - ECO rounds on trial_base (run eco_trial): functional hold at FF +1.5 -> +9.7 ps and shift
+       hold +7.5 -> +14.0 ps in two rounds, with 1 and 3 untouched wires changed of about 97,000.
+       The bypass ECO's hold per mode and corner before and after: not yet run.
    * - E5
      - Setting ECO_REPAIR = 1 after the base is signed off makes a clean rebuild differ from the
        signed-off base, and an ECO variant that inherits it adds cells that fail base_layers.
      - serious
      - ECO_REPAIR and its margins are settled on a trial build before the one base sign-off run,
        and the ECO variant runs with the repair rounds off.
-     - The base's clean rebuild and the ECO's [frozen] check: not yet run.
+     - ECO_REPAIR = 1 and the margins were settled on trial_base's routed database (run
+       eco_trial, runs/eco_route.rst) before the base run. The base's clean rebuild and the
+       ECO's [frozen] check: not yet run.
    * - B1
      - hold_write_addr is the write side of the 12-beat hold buffer, which takes a sub-block's
        beats before its SAD is summed. Its lead over the lookups is 0, 1 or 2 sub-blocks, depending
@@ -410,8 +414,12 @@ typical-only views and are estimates.
        queue inputs is read on the trial base before the base sign-off run. The bypass needs six
        new flops (four BYPASS bits in ring control, two counters in sad_group), and the spare mix
        holds two scan flops a unit, in 56 clusters.
-     - ECO run: spares used with type and distance, setup and hold per mode at SS and
-       FF before and after, [frozen] base_layers: not yet run.
+     - The patch mapped on trial_base's routed database (eco/bypass_patch.rst): 6 spare flops and
+       40 spare gates, every spare within 20.4 um of its logic, 4 spare buffers as relays on the
+       bypass bits, and sign-off's equiv and rtl pass on the patched netlist. On placement
+       estimates the weight-queue setup falls from 137.7 to 71.5 ps at worst. ECO run with
+       extraction, setup and hold per mode at SS and FF before and after, [frozen] base_layers:
+       not yet run.
    * - B6
      - The plan changes ring_control, sad_group and pixel_in, the model and the bench in place.
        make then rebuilds the base with the bypass synthesized, so the ECO no longer starts from the

@@ -50,10 +50,18 @@ held (special, pins disconnected, wire detached), the changed nets are routed a 
 time, each tile in an OpenROAD session of its own on a gcell grid and a die area cut to the tile,
 and the router never shares a session with the timing data. On trial_base's routed database the
 functional round (15 hold buffers and 3 resized cells, 41 nets) routed in 11.3 minutes with a peak
-of 5.7 GB and no violation, and changed the wires of 1 of 97,174 untouched nets. ECO_REPAIR is
-therefore 1 in the base flow, with margins of 18 ps for setup, 12 ps for hold and 14 ps for
-shift-mode hold, chosen on the same database, whose extraction read the same setup and hold as
-sign-off.
+of 5.7 GB and no violation, and changed the wires of 1 of 97,174 untouched nets. The shift-mode
+round (100 hold buffers, 216 nets) routed in 30.8 minutes with a peak of 10.0 GB, and a second round
+took shift-mode hold at FF from +9.8 to +14.0 ps with 2 delay buffers (run eco_trial). ECO_REPAIR is
+therefore 1 in the base flow, with two rounds in each mode and margins of 18 ps for setup, 12 ps for
+hold and 14 ps for shift-mode hold, chosen on the same database, whose extraction read the same setup
+and hold as sign-off.
+
+The bypass itself is mapped onto the spares as a netlist patch (eco/bypass_patch.rst,
+eco/bypass_eco.tcl): 6 spare flops become the new registers and 40 spare gates their logic, no cell
+is added or moved, and on trial_base's routed database the patched netlist passes sign-off's equiv
+and rtl checks against release 1.2's resynthesis. Its route, fill, GDS and sign-off wait for
+base_1_2.
 
 ## Targets and results
 
@@ -127,6 +135,10 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/tnr.toml` coun
                           # bypass), which the flow synthesizes
     make eco-patch BASE_COMMIT=c17c54e
                           # writes eco/bypass.patch again from the base commit's sources
+    make eco-bypass-synth # build/tnr_eco/1_synth.v: release 1.2's RTL through the same synthesis
+    make eco-bypass-patch ECO_BASE_ODB=FILE
+                          # the bypass netlist patch (eco/bypass_eco.tcl) on a routed base database;
+                          # the route, fill and GDS of the ECO database are not in make yet
     make spare-table SPARE_TABLE_RUN=NAME
                           # doc/spare_table.rst: spares by type and region, each checked for its
                           # type and place in the final database
@@ -180,7 +192,8 @@ reruns when the content of its inputs or settings changes.
   the global route that repair_design judged ran on upper layers and a later one moved the net to
   M2 and M3 (runs/slew_estimate.rst).
 - The ECO rounds route (runs/eco_route.rst) and ECO_REPAIR is 1, but a whole base run with them has
-  not yet finished.
+  not yet finished. In the rounds on trial_base the router released 4 held nets after a short or a
+  spacing violation with a new net and routed them again, one of them a clock leaf net.
 - The global-route slew margin of 30% does not cover the worst ratio of extraction to estimate on
   release_1_1 (2.17 on a scan-enable pin, 69 of 229 pins above 240 ps beyond the 1.43 that 30%
   covers; runs/slew_estimate.rst). release_1_1 passed because those pins had low estimates.
@@ -191,9 +204,10 @@ reruns when the content of its inputs or settings changes.
   hold +1.5 ps at FF in the flow's final report, core_clk insertion 331.2 / 206.2 ps and skew
   56.7 / 32.8 ps (make clock-figures), and every spare unchanged from placement to the final
   database (make spare-table, doc/spare_table.rst). It is not signed off.
-- Hold at FF must reach +10 ps after extraction in base_1_2 (design review E4); release_1_1 read
-  +5.9 ps (shift) and +6.2 ps (func) there, and trial_base +1.5 ps (func, flow report), so the ECO
-  rounds' hold repair or larger margins before routing are still to be chosen.
+- Hold at FF must reach +10 ps after extraction in base_1_2 (design review E4). release_1_1 read
+  +5.9 ps (shift) and +6.2 ps (func). On trial_base the ECO rounds took functional hold from +1.5
+  to +9.7 ps (one round at a 10 ps margin, now 12 ps and two rounds) and shift-mode hold from +7.5
+  to +14.0 ps in two rounds (run eco_trial); base_1_2 is not yet run.
 - The switch check of a BYPASS change while busy (divergent) was shown failing only on a scratch
   fault of the RTL, not on a committed fault case.
 - Hold at FF has 5.9 ps (shift) and 6.2 ps (func) of slack, and setup at SS 15.5 ps; SRAM paths rest
