@@ -1,4 +1,8 @@
-read_db $::env(ECO_BASE_ODB)
+# The ECO stage (eco/bypass_stage.tcl) sources this script on a database that it has read, inside an
+# incremental global route, and writes the database itself.
+if {![info exists ::eco_stage]} {
+  read_db $::env(ECO_BASE_ODB)
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach 25.0
@@ -587,4 +591,6 @@ foreach entry $added {
   puts "  [join $entry { }]"
 }
 
-write_db $::env(ECO_OUT_ODB)
+if {![info exists ::eco_stage]} {
+  write_db $::env(ECO_OUT_ODB)
+}

@@ -371,8 +371,12 @@ if {$repair_slew} {
 
   repair_design -slew_margin $::env(SLEW_MARGIN)
 }
+# Setup is repaired by sizing alone. Rebuffering builds its trees from global routes, which the
+# incremental global route restores only in part on a routed database, and it stopped the functional
+# round of run trial_base2 with RSZ-0074 on a net with 5 pins and a route to 1.
 if {$repair_setup} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal
 }
 if {$repair_hold} {
   source flow/port_hold.tcl
@@ -478,59 +482,8 @@ global_route -end_incremental
 # NETS WITHOUT GUIDES
 # The incremental global route left 6 of the 107 nets of trial_base's shift round without guides
 # (nets of a flop output with a new hold buffer, and one input port), and a second incremental pass
-# over them gave none either. Each such net gets guides over its pins' box on every layer from its
-# lowest pin layer to M3 or its highest pin layer, each joined to the layer above.
-set grid [$block getGCellGrid]
-set grid_x [$grid getGridX]
-set grid_y [$grid getGridY]
-set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
-set tech [$db getTech]
-set guided 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]] > 0 || \
-      [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach shape [$mpin getGeometry] {
-        if {[$shape getTechLayer] ne "NULL"} {
-          lappend pins [list [[$shape getTechLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend pins [list [[$box getTechLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  set levels [lmap pin $pins {lindex $pin 0}]
-  set low [tcl::mathfunc::max 1 [tcl::mathfunc::min {*}$levels]]
-  set high [tcl::mathfunc::max 3 {*}$levels]
-  set x0 [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]]
-  set y0 [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 2}]]
-  set x1 [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 3}]]
-  set y1 [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 4}]]
-  set x0 [expr {[lindex $grid_x 0] + ($x0 - [lindex $grid_x 0]) / $gcell * $gcell}]
-  set y0 [expr {[lindex $grid_y 0] + ($y0 - [lindex $grid_y 0]) / $gcell * $gcell}]
-  set x1 [expr {[lindex $grid_x 0] + (($x1 - [lindex $grid_x 0]) / $gcell + 1) * $gcell}]
-  set y1 [expr {[lindex $grid_y 0] + (($y1 - [lindex $grid_y 0]) / $gcell + 1) * $gcell}]
-  for {set level $low} {$level <= $high} {incr level} {
-    set layer [$tech findRoutingLayer $level]
-    set above [$tech findRoutingLayer [expr {min($level + 1, $high)}]]
-    set rect [odb::new_Rect $x0 $y0 $x1 $y1]
-    set guide [odb::dbGuide_create $net $layer $above $rect 0]
-    odb::delete_Rect $rect
-    $guide setIsConnectedToTerm [expr {$level in $levels}]
-  }
-  incr guided
-}
-puts $log "nets left without guides by the incremental global route, given guides over their pins: $guided"
+# over them gave none either.
+puts $log "nets left without guides by the incremental global route, given guides over their pins: [eco_guide_bare_nets $block]"
 
 # GUIDES
 # The guides are written to a file, for a held net that has to be routed after all; the route

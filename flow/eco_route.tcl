@@ -247,6 +247,62 @@ proc eco_guide_names {guide_file} {
   return $names
 }
 
+# Each net that has neither wires nor guides gets guides over its pins' box, on every layer from its
+# lowest pin layer to M3 or its highest pin layer, each joined to the layer above. Returns the count.
+proc eco_guide_bare_nets {block} {
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  set tech [[ord::get_db] getTech]
+  set guided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]] > 0 || \
+        [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[$shape getTechLayer] ne "NULL"} {
+            lappend pins [list [[$shape getTechLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend pins [list [[$box getTechLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set levels [lmap pin $pins {lindex $pin 0}]
+    set low [tcl::mathfunc::max 1 [tcl::mathfunc::min {*}$levels]]
+    set high [tcl::mathfunc::max 3 {*}$levels]
+    set x0 [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]]
+    set y0 [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 2}]]
+    set x1 [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 3}]]
+    set y1 [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 4}]]
+    set x0 [expr {[lindex $grid_x 0] + ($x0 - [lindex $grid_x 0]) / $gcell * $gcell}]
+    set y0 [expr {[lindex $grid_y 0] + ($y0 - [lindex $grid_y 0]) / $gcell * $gcell}]
+    set x1 [expr {[lindex $grid_x 0] + (($x1 - [lindex $grid_x 0]) / $gcell + 1) * $gcell}]
+    set y1 [expr {[lindex $grid_y 0] + (($y1 - [lindex $grid_y 0]) / $gcell + 1) * $gcell}]
+    for {set level $low} {$level <= $high} {incr level} {
+      set layer [$tech findRoutingLayer $level]
+      set above [$tech findRoutingLayer [expr {min($level + 1, $high)}]]
+      set rect [odb::new_Rect $x0 $y0 $x1 $y1]
+      set guide [odb::dbGuide_create $net $layer $above $rect 0]
+      odb::delete_Rect $rect
+      $guide setIsConnectedToTerm [expr {$level in $levels}]
+    }
+    incr guided
+  }
+  return $guided
+}
+
 # ROUTER GRID
 proc eco_set_grid {grid x0 nx y0 ny step} {
   $grid resetGrid
