@@ -165,6 +165,17 @@ stage after the tree reads global-route parasitics. Overflow is the global route
      - 104,059
      - 289.7 x 193.3
 
+   * - trial_base2 (the first whole base run with the ECO rounds; checkout moved on during its route)
+     - 6bcf8a8 (build/base), flow 8526c2d, ECO scripts 28fa729 and 2ee6996
+     - detailed route and the ECO rounds; flow STA on extracted parasitics
+     - +14.8 / 0 (after route, before the ECO rounds)
+     - n/a
+     - +0.7 (FF, func, before the ECO rounds)
+     - 0 (14.99% of the resource)
+     - 0 router violations
+     - 104,159 at global route
+     - 289.7 x 193.3
+
 Records:
 
 * ``synth_lanes.rst``: cell counts at LANES = 4 and 8.
@@ -221,6 +232,10 @@ Records:
   route of flow/eco_route.tcl a tile a session, its trials on release_1_1's routed database, and run
   eco_trial: the ECO rounds of the flow on trial_base's routed database, from which ECO_REPAIR = 1
   and the ECO margins were taken.
+* ``trial_base2.rst``: the base flow with the ECO rounds on, from a clean clone to detailed route,
+  the functional ECO round stopped by rebuffering on a partly restored global route (setup repair
+  by sizing since 2ee6996), and the rounds started again on its routed database. Its picture is the
+  placement, ``trial_base2.png``.
 * ``trial_base.rst``: the base of release 1.2 with spare cells, from synthesis to GDS, for the ECO
   round to be measured on; hold at FF +1.5 ps in the flow's final report. Its picture is
   ``trial_base.png``.

@@ -194,6 +194,44 @@ port paths. On trial_base that round took 2 buffers (the scan input at +9.8 ps a
 at +13.4 ps), routed 3 nets in 2 passes in 243 s with a 3.8 GB peak and changed no untouched wire,
 and shift-mode hold at FF read +14.0 ps after it.
 
+The bypass patch on trial_base
+==============================
+
+Run eco_bypass_trial: eco/bypass_stage.tcl on trial_base's database after both shift-mode rounds
+(build/eco_trial/7_eco.odb, no fill), then the route sessions of flow/eco.tcl at 4 threads beside
+the detailed route of run trial_base2 and a CI run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - peak memory
+     - result
+   * - patch in an incremental global route
+     - 54 s
+     - 2.3 GB
+     - 6 spare flops and 40 spare gates used, 100 nets changed (40 new, 60 with wires removed),
+       every net given guides by the global route
+   * - route, 8 passes
+     - 2,009 s (33.5 min)
+     - 8.6 GB
+     - 0 violations; wires of untouched nets changed: 2 of 97,265
+   * - timing after (extraction), func
+     - 
+     - 
+     - setup +19.0 ps at SS, hold +12.5 ps at FF; 5 slew misses
+   * - timing after (extraction), shift
+     - 
+     - 
+     - hold +14.0 ps at FF; 5 slew misses
+
+The slew misses are on the bypass bits: cfg_bypass[3]'s spare flop (SDFHx1) drives its loads and
+the relay buffer halfway to the weight queue, and the extraction read up to 332.2 ps at the relay's
+input against the limit of 320 ps, where the placement estimate of the patch had read none over.
+The patch needs a spare buffer at each of these flops as well. Not run on it: the sign-off checks,
+fill and GDS.
+
 Decision
 ========
 
