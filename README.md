@@ -60,8 +60,16 @@ and hold as sign-off.
 The bypass itself is mapped onto the spares as a netlist patch (eco/bypass_patch.rst,
 eco/bypass_eco.tcl): 6 spare flops become the new registers and 40 spare gates their logic, no cell
 is added or moved, and on trial_base's routed database the patched netlist passes sign-off's equiv
-and rtl checks against release 1.2's resynthesis. Its route, fill, GDS and sign-off wait for
-base_1_2.
+and rtl checks against release 1.2's resynthesis. Applied by eco/bypass_stage.tcl and routed by the
+same route sessions on trial_base after its ECO rounds (run eco_bypass_trial), its 100 nets routed
+in 33.5 minutes at 4 threads with a peak of 8.6 GB and no violation, but the extraction read 5 slew
+misses, up to 332.2 ps against 320 ps, on the net of one bypass bit's spare flop. Fill, GDS and
+sign-off of the ECO database wait for base_1_2.
+
+A first whole base run with the ECO rounds (run trial_base2, a trial from a clean clone) routed with
+no violation in 101 minutes at 37.3 GB and read setup +14.8 ps at SS and hold +0.7 ps at FF after
+extraction. Its functional ECO round then stopped in setup repair (RSZ-0074, rebuffering on a partly
+restored global route), so setup is now repaired by sizing alone in the rounds.
 
 ## Targets and results
 
