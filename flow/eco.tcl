@@ -381,15 +381,16 @@ if {$repair_setup} {
 if {$repair_hold} {
   source flow/port_hold.tcl
   # ENDPOINTS LEFT BY A FIRST ROUND
+  # Names begin with a letter, since the stage name begins with a digit and the netlist is Verilog.
   # In the second shift-mode round each endpoint still under the margin gets a delay buffer right in
   # front of it. repair_timing judged such an endpoint repaired on the estimate of a net whose wire
   # it had removed, while it had buffered a sibling load (trial_base: a scan input at +9.8 ps before
   # and after a round that reported +14.0 ps). Shift mode has setup to spare for it.
   if {$mode eq "shift" && [info exists ::env(ECO_DIRECT_HOLD)] && $::env(ECO_DIRECT_HOLD)} {
-    repair_port_min_paths $log $hold_margin $::env(PORT_DELAY_BUFFER) 1 0 0 ${stage}_delay
+    repair_port_min_paths $log $hold_margin $::env(PORT_DELAY_BUFFER) 1 0 0 eco_${stage}_delay
   }
   repair_timing -hold -hold_margin $hold_margin
-  repair_port_min_paths $log $hold_margin $::env(PORT_DELAY_BUFFER) 1 0 1 ${stage}_port_delay
+  repair_port_min_paths $log $hold_margin $::env(PORT_DELAY_BUFFER) 1 0 1 eco_${stage}_port_delay
 }
 
 # LEGALIZE
