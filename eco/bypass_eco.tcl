@@ -270,7 +270,8 @@ dict for {key names} $anchors {
 }
 
 # A bypass bit crosses about 150 um to the weight queue, which a spare flop cannot drive within the
-# slew limit. It is repeated halfway.
+# slew limit. It is buffered beside its flop and repeated halfway: with the halfway relay alone the
+# extraction read 332.2 ps at the relay's input (run eco_bypass_trial).
 for {set stream 0} {$stream < 4} {incr stream} {
   lassign [dict get $anchors stream$stream] x0 y0
   lassign [dict get $anchors weight] x1 y1
@@ -419,10 +420,14 @@ set gates {
   {lookup_stream1 weight {aoi22 {A1 lookup_entry A2 queue_stream_n11 B1 lookup_entry_n B2 queue_stream_n01}}}
   {lookup_stream_n0 weight {inv {A lookup_stream0}}}
   {lookup_stream_n1 weight {inv {A lookup_stream1}}}
-  {bypass_far_n0 relay0 {buf {A bypass_n0}}}
-  {bypass_far_n1 relay1 {buf {A bypass_n1}}}
-  {bypass_far_n2 relay2 {buf {A bypass_n2}}}
-  {bypass_far_n3 relay3 {buf {A bypass_n3}}}
+  {bypass_near_n0 stream0 {buf {A bypass_n0}}}
+  {bypass_near_n1 stream1 {buf {A bypass_n1}}}
+  {bypass_near_n2 stream2 {buf {A bypass_n2}}}
+  {bypass_near_n3 stream3 {buf {A bypass_n3}}}
+  {bypass_far_n0 relay0 {buf {A bypass_near_n0}}}
+  {bypass_far_n1 relay1 {buf {A bypass_near_n1}}}
+  {bypass_far_n2 relay2 {buf {A bypass_near_n2}}}
+  {bypass_far_n3 relay3 {buf {A bypass_near_n3}}}
   {weight_bypass_low weight {oai22 {A1 lookup_stream_n0 A2 bypass_far_n1 B1 lookup_stream0 B2 bypass_far_n0}}}
   {weight_bypass_high weight {oai22 {A1 lookup_stream_n0 A2 bypass_far_n3 B1 lookup_stream0 B2 bypass_far_n2}}}
   {weight_keep weight {aoi22 {A1 lookup_stream1 A2 weight_bypass_high B1 lookup_stream_n1 B2 weight_bypass_low}}}

@@ -3,7 +3,7 @@ Filter bypass netlist patch
 
 The filter bypass of release 1.2 (STREAM_CFG[s] bit 16, BYPASS; Awash-TNR interface, Registers) is
 carried into the routed base database by spare cells and metal alone. Six spare flops become the new
-registers and 40 spare gates give their next-state logic, the forced weight and the register
+registers and 44 spare gates give their next-state logic, the forced weight and the register
 read-back. No cell is added, removed, resized or moved. ``eco/bypass_eco.tcl`` applies the patch to a
 routed base database by query, and ``eco/eco.mk`` holds the make targets for the resynthesis and the
 patch.
@@ -21,13 +21,13 @@ The patch in numbers, on the trial base database of run trial_base:
    * - Registers with a changed next state
      - 29
    * - Spare gates used
-     - 40
+     - 44
    * - Connections made
-     - 162
+     - 170
    * - Connections removed
-     - 122
+     - 126
    * - Nets changed (new, existing)
-     - 100 (40, 60)
+     - 105 (44, 61)
 
 Changed registers
 -----------------
@@ -83,7 +83,7 @@ Here ``rst`` is ``core_rst_n_int``, ``write_s`` is the write enable of STREAM_CF
 write with ``stream_reg``, ``reg_index[1:0] == 2`` and ``reg_stream == s``), ``advance`` is
 ``sad_valid & weight_tail == 3 & hold_write_addr[3:2] == 0`` and ``lookup_stream`` is
 ``lookup_entry ? queue_stream[1] : queue_stream[0]`` of pixel_in's tag queue. The resynthesised
-netlist spends 77 distinct gates on logic that reads the new registers. The patch needs 40, because
+netlist spends 77 distinct gates on logic that reads the new registers. The patch needs 44, because
 it reuses the base's nets wherever the function is unchanged.
 
 Patch logic
@@ -112,10 +112,11 @@ keeps the resynthesised register's polarity (D is the next state).
   AND2 (or an AO22 with its B pair on the tie) is cut into that net at the queue, its second input
   ``weight_keep = ~cfg_bypass[lookup_stream]``. ``lookup_stream`` comes from two AOI22 on the tag
   queue's stream fields and ``lookup_entry``, and ``weight_keep`` from two OAI22 and an AOI22.
-* Relays. A bypass bit crosses about 150 um from ring control to the weight queue. Driven by the
-  spare flop alone, the placement estimate read up to 531 ps of slew at its far loads against the
-  limit of 320 ps, so each bit is repeated by a spare BUFx2 halfway. With the relays no pin of the
-  patch is over the slew or capacitance limit in that estimate.
+* Relays. A bypass bit crosses about 150 um from ring control to the weight queue. Each bit is
+  buffered by a spare BUFx2 beside its flop and repeated by another halfway. With the halfway relay
+  alone the placement estimate read no pin over the limit, but the extraction of the patch routed on
+  trial_base read 332.2 ps at the relay input of cfg_bypass[3] against 320 ps (run eco_bypass_trial),
+  since the spare flop (SDFHx1) then drove about 75 um of wire and its local loads.
 
 Base signals
 ------------
@@ -374,6 +375,26 @@ its output is open. The distance is measured as for the flops. No spare lies far
      - INV
      - ``spare_bl_r7c20_inv_0``
      - 16.2
+   * - ``bypass_near_n0``
+     - ``~cfg_bypass[0]``, buffered beside its flop
+     - BUF
+     - ``spare_rc_r6c4_buf_0``
+     - 10.3
+   * - ``bypass_near_n1``
+     - ``~cfg_bypass[1]``, buffered beside its flop
+     - BUF
+     - ``spare_rc_r6c4_buf_1``
+     - 12.0
+   * - ``bypass_near_n2``
+     - ``~cfg_bypass[2]``, buffered beside its flop
+     - BUF
+     - ``spare_rc_r6c6_buf_1``
+     - 17.9
+   * - ``bypass_near_n3``
+     - ``~cfg_bypass[3]``, buffered beside its flop
+     - BUF
+     - ``spare_fc_r4c3_buf_0``
+     - 16.7
    * - ``bypass_far_n0``
      - ``~cfg_bypass[0]``, repeated halfway
      - BUF
@@ -477,7 +498,7 @@ Cells used
      - 5
      - 142
    * - BUFx2
-     - 4
+     - 8
      - 142
    * - XOR2x1
      - 2
@@ -572,14 +593,22 @@ Connections made:
      - A: ``eco_lookup_stream0``, Y: ``eco_lookup_stream_n0``
    * - ``spare_bl_r7c20_inv_0``
      - A: ``eco_lookup_stream1``, Y: ``eco_lookup_stream_n1``
+   * - ``spare_rc_r6c4_buf_0``
+     - A: ``spare_rc_r6c4_dff_1_qn``, Y: ``eco_bypass_near_n0``
+   * - ``spare_rc_r6c4_buf_1``
+     - A: ``spare_rc_r6c4_dff_0_qn``, Y: ``eco_bypass_near_n1``
+   * - ``spare_rc_r6c6_buf_1``
+     - A: ``spare_rc_r6c6_dff_0_qn``, Y: ``eco_bypass_near_n2``
+   * - ``spare_fc_r4c3_buf_0``
+     - A: ``spare_rc_r6c6_dff_1_qn``, Y: ``eco_bypass_near_n3``
    * - ``spare_fc_r7c10_buf_1``
-     - A: ``spare_rc_r6c4_dff_1_qn``, Y: ``eco_bypass_far_n0``
+     - A: ``eco_bypass_near_n0``, Y: ``eco_bypass_far_n0``
    * - ``spare_fc_r7c10_buf_0``
-     - A: ``spare_rc_r6c4_dff_0_qn``, Y: ``eco_bypass_far_n1``
+     - A: ``eco_bypass_near_n1``, Y: ``eco_bypass_far_n1``
    * - ``spare_bl_r6c13_buf_0``
-     - A: ``spare_rc_r6c6_dff_0_qn``, Y: ``eco_bypass_far_n2``
+     - A: ``eco_bypass_near_n2``, Y: ``eco_bypass_far_n2``
    * - ``spare_bl_r6c13_buf_1``
-     - A: ``spare_rc_r6c6_dff_1_qn``, Y: ``eco_bypass_far_n3``
+     - A: ``eco_bypass_near_n3``, Y: ``eco_bypass_far_n3``
    * - ``spare_bl_r6c19_oai22_0``
      - A1: ``eco_lookup_stream_n0``, A2: ``eco_bypass_far_n1``, B1: ``eco_lookup_stream0``, B2: ``eco_bypass_far_n0``, Y: ``eco_weight_bypass_low``
    * - ``spare_bl_r7c20_oai22_0``
@@ -759,6 +788,18 @@ Connections removed:
    * - ``spare_bl_r7c20_inv_0``
      - A
      - ``spare_bl_r7c20_tie_0``
+   * - ``spare_rc_r6c4_buf_0``
+     - A
+     - ``spare_rc_r6c4_tie_0``
+   * - ``spare_rc_r6c4_buf_1``
+     - A
+     - ``spare_rc_r6c4_tie_0``
+   * - ``spare_rc_r6c6_buf_1``
+     - A
+     - ``spare_rc_r6c6_tie_0``
+   * - ``spare_fc_r4c3_buf_0``
+     - A
+     - ``spare_fc_r4c3_tie_0``
    * - ``spare_fc_r7c10_buf_1``
      - A
      - ``spare_fc_r7c10_tie_0``
@@ -877,9 +918,9 @@ Connections removed:
 Nets changed
 ------------
 
-100 nets gain or lose a pin: the 40 new ``eco_*`` nets, 33 base nets (the reused signals, the seven
-weight nets cut at the queue and the read-back net of bit 16), 21 tie nets and the outputs of the
-six spare flops. The script removes the wires of the 60 existing ones and writes all 100 names to
+105 nets gain or lose a pin: the 44 new ``eco_*`` nets, 33 base nets (the reused signals, the seven
+weight nets cut at the queue and the read-back net of bit 16), 22 tie nets and the outputs of the
+six spare flops. The script removes the wires of the 61 existing ones and writes all 105 names to
 ``ECO_NETS_FILE`` for the ECO route. The largest base nets that lose their wires are reset and stream
 decode copies of 20 to 40 loads.
 
@@ -900,7 +941,7 @@ placement status differs after the edits. It does no routing and no timing repai
 are routed by the ECO route (``flow/eco_route.tcl``).
 
 On the trial routed database (``build/tnr/7_route.odb``) and on its final database with fill
-(``build/tnr/6_final.odb``) the script makes the same choices and changes the same 100 nets. It took
+(``build/tnr/6_final.odb``) the script, before the buffers beside the bypass flops were added, made the same choices and changed the same 100 nets. It took
 8 s (0.6 GB) and 44 s (2.6 GB). Run again on its own output, it stops with an error at the
 read-back query.
 
@@ -930,7 +971,10 @@ unrouted), and the sign-off's equivalence checks were run on it with the ECO var
 Both checks list no unproved point (``points.txt`` is empty), so nothing rests on random runs. The
 run ends ``SIGNOFF PARTIAL tnr-eco (not signed off): 2 passed``, as every ``--only`` run does, in
 61 minutes with a peak of 8.3 GB. An earlier patch without the four relay buffers (the same logic)
-also passed equiv, 6 of 6 items in 72 s.
+also passed equiv, 6 of 6 items in 72 s. These checks ran on the patch with the halfway relays
+alone (40 gates). The patch as it stands, with the buffers beside the bypass flops (44 gates), was
+applied by eco/bypass_stage.tcl to trial_base after its ECO rounds and passed equiv again, 6 of 6
+items in 94 s (``--only equiv``); rtl was not run on it.
 
 We also timed both databases in OpenROAD with placement-estimated parasitics for every net (the
 changed nets have no wires), the functional SDC, and the slow and fast corners loaded together. These

@@ -232,6 +232,14 @@ input against the limit of 320 ps, where the placement estimate of the patch had
 The patch needs a spare buffer at each of these flops as well. Not run on it: the sign-off checks,
 fill and GDS.
 
+With a spare buffer beside each bypass flop (44 gates, 105 nets; run eco_bypass_trial2, the same
+base) the patched netlist passed sign-off's equiv again (6 of 6), but the route did not finish. Two
+base nets that the patch reuses (u_ring_control.reg_index[3]'s OR2 output and cfg_rate[31]'s AO21
+input) kept M3 spacing violations to VDD and VSS at pins under M5 strap columns through three
+passes, and the round stopped at its limit of three attempts a net (1,110 s, 8.1 GB). The first
+patch had routed the same reg_index[3] net clean at its second attempt. Slew after this patch was
+not measured.
+
 Decision
 ========
 

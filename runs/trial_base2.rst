@@ -57,7 +57,30 @@ Commit 2ee6996 repairs setup in the rounds by sizing alone (-skip_buffering, -sk
 build/tnr/7_route.odb eco``, so that the routed database was kept (port_hold.tcl, an input of
 the global-route stage, had changed in between without a change of function there).
 
-ECO_ROUNDS_RESULT
+The rounds (ECO margins 18 / 12 / 14 ps, 8 threads, beside a CI run and the bypass trial):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - repair
+     - route
+     - result
+   * - func, first
+     - 324 s; setup +14.8 -> +19.4 ps by 2 Vt swaps; 100 hold buffers on 119 endpoints
+     - 1,102 s, 6.8 GB, 7 passes, 0 violations; 4 of 97,188 untouched wires changed
+     - hold +8.4 ps at FF after routing (the repair's estimate was +12.1 ps)
+   * - func, second
+     - 253 s; 5 cells
+     - 271 s, 4.3 GB, 0 violations; no untouched wire changed
+     - setup +19.4 ps at SS, hold +11.9 ps at FF (extraction, 221 s)
+   * - shift, first
+     - 227 s; hold +8.0 ps before, 89 cells
+     - running at the session's stop
+     -
+
+So the functional mode of this base reaches the targets in the flow's extraction (setup at SS above
+release 1.1's +15.5 ps, hold at FF above +10 ps), and functional hold needed its second round too.
 
 Not run
 =======
