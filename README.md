@@ -200,8 +200,13 @@ reruns when the content of its inputs or settings changes.
   the global route that repair_design judged ran on upper layers and a later one moved the net to
   M2 and M3 (runs/slew_estimate.rst).
 - The ECO rounds route (runs/eco_route.rst) and ECO_REPAIR is 1, but a whole base run with them has
-  not yet finished. In the rounds on trial_base the router released 4 held nets after a short or a
-  spacing violation with a new net and routed them again, one of them a clock leaf net.
+  not yet finished (run trial_base2 reached its shift-mode rounds). In the rounds on trial_base the
+  router released 4 held nets after a short or a spacing violation with a new net and routed them
+  again, one of them a clock leaf net.
+- The bypass patch with a buffer beside each bypass flop (eco/bypass_patch.rst) passes equiv but did
+  not route to the end on trial_base: two reused base nets kept M3 spacing violations to the grid
+  at pins under M5 strap columns through three passes (run eco_bypass_trial2). The patch without
+  those buffers routed clean but read 5 slew misses up to 332.2 ps (run eco_bypass_trial).
 - The global-route slew margin of 30% does not cover the worst ratio of extraction to estimate on
   release_1_1 (2.17 on a scan-enable pin, 69 of 229 pins above 240 ps beyond the 1.43 that 30%
   covers; runs/slew_estimate.rst). release_1_1 passed because those pins had low estimates.
@@ -215,7 +220,9 @@ reruns when the content of its inputs or settings changes.
 - Hold at FF must reach +10 ps after extraction in base_1_2 (design review E4). release_1_1 read
   +5.9 ps (shift) and +6.2 ps (func). On trial_base the ECO rounds took functional hold from +1.5
   to +9.7 ps (one round at a 10 ps margin, now 12 ps and two rounds) and shift-mode hold from +7.5
-  to +14.0 ps in two rounds (run eco_trial); base_1_2 is not yet run.
+  to +14.0 ps in two rounds (run eco_trial). On trial_base2 the two functional rounds took hold from
+  +0.7 to +11.9 ps and setup from +14.8 to +19.4 ps in the flow's extraction. base_1_2 is not yet
+  run.
 - The switch check of a BYPASS change while busy (divergent) was shown failing only on a scratch
   fault of the RTL, not on a committed fault case.
 - Hold at FF has 5.9 ps (shift) and 6.2 ps (func) of slack, and setup at SS 15.5 ps; SRAM paths rest
