@@ -76,11 +76,18 @@ The rounds (ECO margins 18 / 12 / 14 ps, 8 threads, beside a CI run and the bypa
      - setup +19.4 ps at SS, hold +11.9 ps at FF (extraction, 221 s)
    * - shift, first
      - 227 s; hold +8.0 ps before, 89 cells
+     - 1,200 s, 8.7 GB, 9 passes, 0 violations; 4 of 97,307 untouched wires changed
+     - shift-mode hold +12.0 ps at FF after routing
+   * - shift, second
+     - 294 s; 6 delay buffers in front of the endpoints under 14 ps (12.0 to 13.9 ps)
      - running at the session's stop
      -
 
-So the functional mode of this base reaches the targets in the flow's extraction (setup at SS above
-release 1.1's +15.5 ps, hold at FF above +10 ps), and functional hold needed its second round too.
+So this base reaches the targets in the flow's extraction after the rounds that finished: setup at
+SS above release 1.1's +15.5 ps, and hold at FF above +10 ps in both modes. Functional hold needed
+its second round too. The second shift round of this run names its buffers 7_eco_delay_N, which
+sign-off's Verilog reader rejects (a name must begin with a letter); 59d1f9c names them
+eco_7_eco_delay_N.
 
 Not run
 =======
