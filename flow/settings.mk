@@ -97,6 +97,7 @@ export SPARE_REACH ?= 25                   # um from logic to a cluster
 export SPARE_COVER ?= 95                   # percent of a region's cells within reach of its own clusters
 export SPARE_FILL ?= 99.8                  # percent of all logic within reach of any cluster
 export SPARE_TIE_LOADS ?= 14               # input pins on one spare tie cell
+export SPARE_STRAP_PAD ?= 0.27             # um kept clear of each M5 strap, as for the ECO rounds' new cells
 
 # CLOCK TREE
 export CTS_WIRE_LAYER ?= M5                # clock wires are estimated on M5, as the tree is routed

@@ -252,6 +252,41 @@ foreach inst [$block getInsts] {
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# STRAP COLUMNS
+# The via stacks from the M2 rails to each M5 strap block the pins of a small cell placed right
+# beneath the strap: in the ECO trials a hold buffer there kept a spacing violation to VSS on M3
+# through 20 router iterations, and a patch's two rerouted nets on cells there stopped after three
+# attempts (run eco_bypass_trial2). Spares are what an ECO reroutes, so they keep SPARE_STRAP_PAD
+# clear of each M5 strap, as the ECO rounds' new cells do.
+set strap_pad [expr {round($::env(SPARE_STRAP_PAD) * $dbu)}]
+set strap_spans {}
+foreach supply {VDD VSS} {
+  set supply_net [$block findNet $supply]
+  if {$supply_net eq "NULL"} {
+    error "spares: no $supply net"
+  }
+  foreach swire [$supply_net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
+        lappend strap_spans [list [expr {[$box xMin] - $strap_pad}] [expr {[$box xMax] + $strap_pad}] \
+          [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+if {![llength $strap_spans]} {
+  error "spares: no M5 strap found"
+}
+dict for {row_y segments} $rows {
+  foreach span $strap_spans {
+    lassign $span x_min x_max y_min y_max
+    if {$y_min < $row_y + $row_height && $y_max > $row_y} {
+      dict lappend taken $row_y [list $x_min $x_max]
+    }
+  }
+}
+puts "spares: [llength $strap_spans] M5 strap columns kept clear by [expr {double($strap_pad) / $dbu}] um"
+
 proc free_site {target_x target_y width row_order} {
   global rows taken row_height
   set best ""
