@@ -76,7 +76,7 @@ if {$phase eq "pass"} {
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
   lassign [eco_route_pass $block $guide_file [eco_read_boxes $boxes_file] $log $reports/${stage}_drc_$pass.rpt \
     $::env(ECO_TILE) $::env(ECO_MARGIN) \
-    $::env(ECO_REACH) $::env(ECO_ROUTE_ITER)] members violations redo
+    $::env(ECO_REACH) $::env(ECO_ROUTE_ITER) $::env(ECO_NEIGHBOUR)] members violations redo
 
   # ATTEMPTS
   # A net is routed at most ECO_ROUTE_ROUNDS times.

@@ -145,6 +145,23 @@ proc eco_wire_box {wire} {
   return [list $x0 $y0 $x1 $y1]
 }
 
+# Whether any shape of a wire overlaps a box.
+proc eco_wire_near {wire x0 y0 x1 y1} {
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc eco_write_boxes {block file_name} {
   set file [open $file_name w]
   foreach net [$block getNets] {
@@ -354,7 +371,7 @@ proc eco_changed_digests {block file_name} {
 # A held net named in a violation is released (its wire is removed and its guides come back from the
 # file), and a routed net named in one loses its wire, so that a later pass routes them again.
 # Returns the group's nets, the violations and the nets to route again.
-proc eco_route_pass {block guide_file boxes log report tile_um margin_um reach_um iterations} {
+proc eco_route_pass {block guide_file boxes log report tile_um margin_um reach_um iterations {neighbour_um 0}} {
   set dbu [$block getDbUnitsPerMicron]
   set tile [expr {int($tile_um * $dbu)}]
   set margin [expr {int($margin_um * $dbu)}]
@@ -492,6 +509,41 @@ proc eco_route_pass {block guide_file boxes log report tile_um margin_um reach_u
         if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
           dict set redo $name $net
         }
+      }
+    }
+    # NEIGHBOURS
+    # A violation against a supply net cannot be mended by routing the supply again. The nets whose
+    # wires come within neighbour_um of such a violation, on any layer, are routed again with it,
+    # so that the router may move them as it could in the full route: in eco_bypass_trial2 two
+    # reused nets kept an M3 spacing violation to the grid at pins under a strap through three
+    # attempts while every wire around them stayed held.
+    if {$neighbour_um > 0} {
+      set reach_box [expr {int($neighbour_um * $dbu)}]
+      foreach {match sources x0 y0 x1 y1} [regexp -all -inline \
+          {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        if {![regexp {net:(VDD|VSS)\M} $sources]} {
+          continue
+        }
+        set vx0 [expr {round($x0 * $dbu) - $reach_box}]
+        set vy0 [expr {round($y0 * $dbu) - $reach_box}]
+        set vx1 [expr {round($x1 * $dbu) + $reach_box}]
+        set vy1 [expr {round($y1 * $dbu) + $reach_box}]
+        set found 0
+        dict for {name box} $boxes {
+          lassign $box bx0 by0 bx1 by1
+          if {$bx1 < $vx0 || $bx0 > $vx1 || $by1 < $vy0 || $by0 > $vy1 || [dict exists $redo $name]} {
+            continue
+          }
+          set net [$block findNet $name]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} {
+            continue
+          }
+          if {[eco_wire_near [$net getWire] $vx0 $vy0 $vx1 $vy1]} {
+            dict set redo $name $net
+            incr found
+          }
+        }
+        puts $log [format "violation with the grid at (%s, %s): %d neighbour nets routed again" $x0 $y0 $found]
       }
     }
     # A net with no saved guides (a held net whose guides a former round dropped) keeps its wire

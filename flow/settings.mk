@@ -156,6 +156,7 @@ export ECO_MARGIN ?= 5                     # um of router grid around a pass's g
 export ECO_REACH ?= 10                     # um, held nets nearer than this to a pass keep their shapes
 export ECO_ROUTE_ITER ?= 3                 # router iterations a pass
 export ECO_ROUTE_ROUNDS ?= 3               # router passes a net may take, held nets in violations released between
+export ECO_NEIGHBOUR ?= 0                  # um, nets this near a violation with the grid are routed again with it (0: none)
 export ECO_PASS_LIMIT ?= 60                # router passes a round may take
 export ECO_SETUP_MARGIN ?= 18              # ps, functional setup repair on the extracted routed database
 export ECO_HOLD_MARGIN ?= 12               # ps, functional hold repair there
