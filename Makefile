@@ -3,6 +3,21 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+# VARIANTS
+# base: release 1.2's base layout, built from the RTL with the bypass patch taken out (build/tnr).
+# eco: the filter bypass carried onto the base's routed database by spare cells and metal only
+# (eco/eco.mk, build/tnr_eco); its synthesis netlist is rtl/ resynthesised.
+export VARIANT ?= base
+export ECO_BASE_DIR ?= build/tnr
+ifeq ($(VARIANT),eco)
+export BUILD_DIR ?= build/tnr_eco
+export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+# The scan chains are the base's: the patch adds none and moves no flop.
+SCAN_CHAINS ?= $(ECO_BASE_DIR)/reports/4_scan_chains.rpt
+else ifneq ($(VARIANT),base)
+$(error VARIANT must be base or eco, not $(VARIANT))
+endif
+
 include flow/settings.mk
 
 export BUILD_DIR ?= build/tnr$(if $(filter-out 4,$(LANES)),_lanes$(LANES))
@@ -225,10 +240,13 @@ $(BUILD_DIR)/7_eco_shift1.odb: $(BUILD_DIR)/.eco_shift1.sha
 $(BUILD_DIR)/.eco_shift.sha: FORCE $(BUILD_DIR)/7_eco_shift1.odb
 	$(call stage_hash,$(BUILD_DIR)/7_eco_shift1.odb $(ECO_INPUTS),$(ECO_SETTINGS))
 
+# The ECO variant's 7_eco.odb is the base's routed database with the bypass (eco/eco.mk).
+ifeq ($(VARIANT),base)
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/.eco_shift.sha
 	$(call run_step,7_eco_shift,env ECO_PHASE=repair ECO_MODE=shift ECO_DIRECT_HOLD=1 ECO_INPUT=7_eco_shift1 ECO_STAGE=7_eco $(OPENROAD) flow/eco.tcl)
 	$(call run_step,7_eco_shift_route,env ECO_PHASE=route ECO_MODE=shift ECO_INPUT=7_eco_shift1 ECO_STAGE=7_eco $(ECO_ROUTER) flow/eco.tcl)
 	$(call run_step,7_eco_shift_report,env ECO_PHASE=report ECO_MODE=shift ECO_INPUT=7_eco_shift1 ECO_STAGE=7_eco $(OPENROAD) flow/eco.tcl)
+endif
 
 # FILL, OUTPUTS AND GDS
 final: $(BUILD_DIR)/6_final.gds
@@ -268,20 +286,20 @@ $(BUILD_DIR)/views/.built: $(BUILD_DIR)/.views.sha
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks of the targets that it does not measure.
 # The two halves are independent, so make -j 2 signoff runs them side by side.
-SIGNOFF_OUT ?= build/signoff/tnr
+SIGNOFF_OUT ?= build/signoff/$(notdir $(BUILD_DIR))
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := scan-shift reset-xcheck clock-figures utilization slvt-share idle-power enable-rule view-check \
-  spare-table
+  $(if $(filter base,$(VARIANT)),spare-table)
 # The spare table names the run that built the database.
 export SPARE_TABLE_RUN ?= $(notdir $(BUILD_DIR))
 
 signoff: signoff-run signoff-checks
 
-# The base database is the variant base of the sign-off configuration; the ECO database has its own
-# variant.
-signoff-run: $(BUILD_DIR)/6_final.gds
-	signoff run signoff/tnr.toml -D variant=base -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+# Each database is the variant of the sign-off configuration of the same name. The ECO variant's
+# synthesis netlist is release 1.2's RTL resynthesised.
+signoff-run: $(BUILD_DIR)/6_final.gds $(if $(filter eco,$(VARIANT)),$(BUILD_DIR)/1_synth.v)
+	signoff run signoff/tnr.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 signoff-checks: $(BUILD_DIR)/6_final.gds
 	$(MAKE) -j 1 --no-print-directory -k $(SIGNOFF_CHECKS)

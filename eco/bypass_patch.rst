@@ -37,7 +37,7 @@ We resynthesised release 1.2's RTL with the flow's own synthesis step, the Makef
 
    make BUILD_DIR=build/tnr_eco RTL_FILES="$(ls rtl/*.sv | sort | tr '\n' ' ')" THREADS=4 build/tnr_eco/1_synth.v
 
-(``make eco-bypass-synth`` runs the same.) The base's synthesis stage hash in ``build/tnr`` equals the
+(``make eco-bypass-synth``, that is ``make VARIANT=eco synth``, runs the same.) The base's synthesis stage hash in ``build/tnr`` equals the
 hash of the present ``flow/synth.tcl`` and synthesis settings over the sources of ``build/base``, and
 those sources equal ``rtl/`` with ``eco/bypass.patch`` taken out. The two netlists therefore differ
 in the RTL alone.
@@ -932,8 +932,13 @@ The script reads ``ECO_BASE_ODB`` and writes ``ECO_OUT_ODB`` and ``ECO_NETS_FILE
    env ECO_BASE_ODB=build/tnr/6_final.odb ECO_OUT_ODB=build/tnr_eco/7_patch.odb \
      ECO_NETS_FILE=build/tnr_eco/7_patch_nets.txt openroad -exit eco/bypass_eco.tcl
 
-``make eco-bypass-patch`` runs the same from ``eco/eco.mk``. ``ECO_BASE_ODB`` defaults to the base's
-``6_final.odb``, which the target depends on, so a stale base is rebuilt first.
+``make eco-bypass-patch`` runs the same from ``eco/eco.mk`` on the database as it stands, and writes
+to ``build/tnr_eco_patch``. ``ECO_BASE_ODB`` defaults to the base's ``6_final.odb``.
+
+The ECO variant of the flow (``make VARIANT=eco``) applies the patch within its stage
+``eco/bypass_stage.tcl``, which sources the same script inside an incremental global route, so that
+the changed nets get guides. That stage depends on the base's final database and brings the base up
+to date first; the route, fill, outputs and GDS then follow as described in the README.
 
 The script stops with an error when a register, pin path or spare is missing, when a query finds a
 net of the wrong kind or more than one weight net, and when any cell's master, place, orientation or

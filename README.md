@@ -143,10 +143,16 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/tnr.toml` coun
                           # bypass), which the flow synthesizes
     make eco-patch BASE_COMMIT=c17c54e
                           # writes eco/bypass.patch again from the base commit's sources
+    make -j 2 VARIANT=eco signoff THREADS=8 SIGNOFF_FLAGS="--release --record"
+                          # the ECO database (build/tnr_eco): the base brought up to date first in
+                          # build/tnr, the bypass patch applied to its final database by spares and
+                          # metal only, the changed nets routed with every other net held, fill,
+                          # outputs and GDS, then sign-off as variant eco and the project's checks
+                          # (spare-table excepted: the ECO uses spares and renames six spare flops)
     make eco-bypass-synth # build/tnr_eco/1_synth.v: release 1.2's RTL through the same synthesis
     make eco-bypass-patch ECO_BASE_ODB=FILE
-                          # the bypass netlist patch (eco/bypass_eco.tcl) on a routed base database;
-                          # the route, fill and GDS of the ECO database are not in make yet
+                          # the bypass netlist patch alone (eco/bypass_eco.tcl) on a database as it
+                          # stands, without a route, in build/tnr_eco_patch
     make spare-table SPARE_TABLE_RUN=NAME
                           # doc/spare_table.rst: spares by type and region, each checked for its
                           # type and place in the final database
