@@ -240,6 +240,71 @@ passes, and the round stopped at its limit of three attempts a net (1,110 s, 8.1
 patch had routed the same reg_index[3] net clean at its second attempt. Slew after this patch was
 not measured.
 
+Both failing pins lie under a strap, where the via stacks from the M2 rails to M5 leave little
+room on M3, and every wire around them was held. The original route had reached the same pins
+because it could move its neighbours. Two changes followed:
+
+* Nets whose wires come within ECO_NEIGHBOUR of a violation with VDD or VSS are routed again with
+  it in the next pass (flow/eco_route.tcl). The ECO variant sets it to 0.5 um; the base flow's
+  rounds keep 0, as in the trials.
+* Spare cells keep 0.27 um clear of each M5 strap (flow/spares.tcl), as the rounds' new cells do.
+  This applies from base_1_2 on, and was not tried on trial_base.
+
+Run eco_bypass_trial3 repeated eco_bypass_trial2 through the ECO variant's make rule
+(``make VARIANT=eco ... build/eco_bypass_trial3/7_eco.odb``, the same base and patch, 4 threads),
+beside the base_1_2 flow at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - peak memory
+     - result
+   * - patch in an incremental global route
+     - 37 s
+     - 2.3 GB
+     - 6 spare flops and 44 spare gates, 105 nets changed (44 new, 61 with wires removed)
+   * - pass 1, 48 nets, 126.5 x 83.2 um
+     - 825 s
+     - 7.7 GB
+     - 2 violations with the grid at the same two pins; 61 neighbour nets released
+   * - pass 2, 63 nets, 143.1 x 63.3 um
+     - 1,015 s
+     - 7.4 GB
+     - 0 violations
+   * - passes 3 to 7 (34, 23, 1, 1 and 2 nets)
+     - 1,050 s
+     - 8.3 GB
+     - 0 violations at the end; a violation between routed nets in passes 4 and 6, each cleared in
+       the next pass
+   * - route, all sessions
+     - 2,977 s (49.6 min)
+     - 8.7 GB
+     - 0 violations; wires of untouched nets changed: 62 of 97,264 (61 of them the released neighbours)
+   * - timing after (extraction), func
+     - 237 s
+     - 2.9 GB
+     - setup +19.0 ps at SS, hold +12.5 ps at FF, no slew or capacitance miss
+   * - timing after (extraction), shift
+     - 298 s
+     - 2.9 GB
+     - hold +14.0 ps at FF, no slew or capacitance miss
+
+The buffers beside the bypass flops removed the five slew misses of eco_bypass_trial. The route
+took longer than the first patch's (33.5 min), mostly in the two passes over the large western
+group.
+
+Sign-off's equiv and frozen checks were run on the routed result (``signoff run ... --only
+frozen,equiv`` with a scratch variant whose start database is trial_base's 7_eco.odb). trial_base
+still carries two delay buffers named 7_eco_delay_N from before that name was fixed, which
+sign-off's Verilog read rejects, so those two cells and their nets were renamed in copies of both
+databases first. equiv passed 6 of 6 items against the resynthesised RTL, and frozen passed 4 of 4
+(base_layers, pins, pin_order, outline) with no except entry, the six renamed spare flops included.
+rtl, fill and the other checks were not run on this trial. The make rule for fill, outputs and GDS
+ran on it (7.8 min to GDS); since trial_base has no fill, that step added fill here and shows
+nothing about the base's.
+
 Decision
 ========
 
