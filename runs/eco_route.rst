@@ -302,7 +302,7 @@ sign-off's Verilog read rejects, so those two cells and their nets were renamed 
 databases first. equiv passed 6 of 6 items against the resynthesised RTL, and frozen passed 4 of 4
 (base_layers, pins, pin_order, outline) with no except entry, the six renamed spare flops included.
 rtl, fill and the other checks were not run on this trial. The make rule for fill, outputs and GDS
-ran on it (7.8 min to GDS); since trial_base has no fill, that step added fill here and shows
+ran on it (8.6 min to GDS); since trial_base has no fill, that step added fill here and shows
 nothing about the base's.
 
 Decision
