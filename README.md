@@ -58,13 +58,18 @@ hold and 14 ps for shift-mode hold, chosen on the same database, whose extractio
 and hold as sign-off.
 
 The bypass itself is mapped onto the spares as a netlist patch (eco/bypass_patch.rst,
-eco/bypass_eco.tcl): 6 spare flops become the new registers and 40 spare gates their logic, no cell
-is added or moved, and on trial_base's routed database the patched netlist passes sign-off's equiv
-and rtl checks against release 1.2's resynthesis. Applied by eco/bypass_stage.tcl and routed by the
-same route sessions on trial_base after its ECO rounds (run eco_bypass_trial), its 100 nets routed
-in 33.5 minutes at 4 threads with a peak of 8.6 GB and no violation, but the extraction read 5 slew
-misses, up to 332.2 ps against 320 ps, on the net of one bypass bit's spare flop. Fill, GDS and
-sign-off of the ECO database wait for base_1_2.
+eco/bypass_eco.tcl): 6 spare flops become the new registers and 44 spare gates their logic (a spare
+buffer beside each bypass flop and another halfway to the weight queue), and no cell is added or
+moved. `make VARIANT=eco` applies it to the base's final database by eco/bypass_stage.tcl and routes
+the changed nets with the same route sessions, where nets near a violation with the grid are routed
+again with it (ECO_BYPASS_NEIGHBOUR). On trial_base after its ECO rounds (run eco_bypass_trial3,
+runs/eco_route.rst) its 105 nets routed in 49.6 minutes at 4 threads with a peak of 8.7 GB and no
+violation, changing the wires of 62 of 97,264 untouched nets, and the extraction read setup
++19.0 ps at SS, hold +12.5 ps (func) and +14.0 ps (shift) at FF and no slew miss. Sign-off's equiv
+(6 of 6) and frozen (4 of 4, base layers kept) passed on the result. Without the neighbour release
+two reused nets on cells under an M5 strap kept a spacing violation to the grid (run
+eco_bypass_trial2), so from base_1_2 on the spares also keep 0.27 um clear of the straps. The ECO
+database's fill, GDS and sign-off wait for base_1_2.
 
 A first whole base run with the ECO rounds (run trial_base2, a trial from a clean clone) routed with
 no violation in 101 minutes at 37.3 GB and read setup +14.8 ps at SS and hold +0.7 ps at FF after
@@ -209,10 +214,12 @@ reruns when the content of its inputs or settings changes.
   not yet finished (run trial_base2 reached its shift-mode rounds). In the rounds on trial_base the
   router released 4 held nets after a short or a spacing violation with a new net and routed them
   again, one of them a clock leaf net.
-- The bypass patch with a buffer beside each bypass flop (eco/bypass_patch.rst) passes equiv but did
-  not route to the end on trial_base: two reused base nets kept M3 spacing violations to the grid
-  at pins under M5 strap columns through three passes (run eco_bypass_trial2). The patch without
-  those buffers routed clean but read 5 slew misses up to 332.2 ps (run eco_bypass_trial).
+- The bypass patch routes with the neighbour release (run eco_bypass_trial3), which changed the
+  wires of 61 untouched nets beside two pins under a strap. The base flow's own ECO rounds keep
+  ECO_NEIGHBOUR = 0, as in their trials, so a violation with the grid there would still stop a
+  round after three attempts.
+- Spares keep clear of the M5 straps from base_1_2 on (flow/spares.tcl); this was not tried on a
+  trial base before base_1_2 started.
 - The global-route slew margin of 30% does not cover the worst ratio of extraction to estimate on
   release_1_1 (2.17 on a scan-enable pin, 69 of 229 pins above 240 ps beyond the 1.43 that 30%
   covers; runs/slew_estimate.rst). release_1_1 passed because those pins had low estimates.
