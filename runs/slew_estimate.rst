@@ -125,6 +125,136 @@ ceiling would extract at about 487 ps, or 378 ps at the worst ratio of the other
 On the two worst nets the ratio comes from the detailed route's topology, which the estimate does
 not see, so a larger margin would buffer many nets that do not need it.
 
+Global route of base_1_2
+========================
+
+The base layout of release 1.2 (base_1_2) adds 1,120 spare cells in 56 clusters, fixed after global
+placement by flow/spares.tcl. We checked the ref_row1 select nets of u_ref_reader on it with the same
+kind of scratch session. Each loads base_1_2's 5_shift.odb or 6_grt.odb with both corners, repeats
+the global route of flow/grt_check.tcl with the settings of flow/settings.mk at 4 threads, and
+estimates parasitics from it. The session on 5_shift.odb rebuilds the route that repair_design
+judged. Path resistance is summed along the RC tree written by ``estimate_parasitics -spef_file``.
+Three sessions on 6_grt.odb gave the same route and the same slews. base_1_2 was still in detailed
+route, so nothing here is extracted and every figure is a global-route estimate.
+
+The fan-in of the 40 ref_row1 registers holds 5,465 combinational cells, the read muxes of the
+tile cache included. net11872 keeps its name and role from release_1_1. It is driven by place11872
+(BUFx5_ASAP7_75t_L, from u_ref_reader.d_byte[2][0]) and has 21 loads, with place11871/A 82.5 um
+from the driver and 11.63 to 14.40 fF of pin capacitance at FF, as in release_1_1. Its sister
+net11926 takes d_byte[0][1] through place11926 (BUFx3_ASAP7_75t_L) to five loads. The farthest,
+101.7 um from the driver, is an OR3x1_ASAP7_75t_L input in the data cone of ref_row1[0] (full name
+in the report lines).
+
+.. list-table::
+   :header-rows: 1
+
+   * - base_1_2, at the far load
+     - net11872, route judged by repair_design (5_shift.odb)
+     - net21028, behind wire21036 (6_grt.odb)
+     - net11926, route judged by repair_design (5_shift.odb)
+     - net11926 (6_grt.odb)
+   * - driver, loads
+     - place11872 BUFx5_ASAP7_75t_L, 21
+     - wire21036 BUFx16f_ASAP7_75t_R, 20
+     - place11926 BUFx3_ASAP7_75t_L, 5
+     - place11926 BUFx3_ASAP7_75t_L, 5
+   * - far load
+     - place11871/A
+     - place11871/A
+     - OR3x1 input, ref_row1[0] cone
+     - OR3x1 input, ref_row1[0] cone
+   * - route length, of it on M2-M3 / M4 / M5-M7 (um)
+     - 158.5: 73.5 / 27.9 / 57.0
+     - 103.7: 60.4 / 0 / 43.3
+     - 216.6: 26.8 / 34.8 / 155.0
+     - 241.7: 78.1 / 87.8 / 75.8
+   * - wire capacitance (fF)
+     - 23.41
+     - 15.29
+     - 35.71
+     - 39.09
+   * - path resistance, driver to far load (kOhm)
+     - 3.88
+     - 2.56
+     - 2.90
+     - 5.03
+   * - estimated slew SS / FF (ps)
+     - 245.6 / 236.2
+     - 121.6 / 123.9
+     - 221.7 / 156.9
+     - 295.6 / 238.4
+   * - buffered by repair_design
+     - yes, wire21036
+     - n/a
+     - no
+     - no
+
+On the route that repair_design judged, net11872 already ran 73.5 um on M2 and M3, against 32.5 um
+in release_1_1, and read 245.6 ps at SS. That is over the 224 ps to which repair holds the estimate,
+so repair inserted wire21036. The buffer sits south of the driver and of every load. It drives
+place11871/A and the 19 cone loads as net21028, and net11872 is left with place11870/A and the
+buffer on 39.9 um of M2 and M3. The far load now reads 121.6 ps at SS.
+
+The rise has moved to net11926. It read 221.7 ps on the judged route, 2.3 ps under the ceiling, so
+it was not buffered. The later route took it off M5 and M6 onto M2 to M4, the path resistance rose
+from 2.90 to 5.03 kOhm, and it now reads 295.6 ps at SS. net11923 (place11923, BUFx5_ASAP7_75t_L,
+14 loads in the same column of mux cells) rose in the same way, from 120.1 to 231.2 ps at its worst
+load.
+
+Over all pins of 6_grt.odb, every estimate is under the 320 ps limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 6_grt.odb, every pin
+     - SS
+     - FF
+   * - worst estimated slew (ps)
+     - 295.6, far load of net11926
+     - 246.6, u_reg_clk_mux.u_select_inv/A on net13151 (driver load_slew13159)
+   * - pins over 224 ps, on nets
+     - 63, on 7
+     - 49, on 5
+   * - of them in the ref_row1 cone
+     - 12 (net11926, net11923 and a NAND2x1 output in the cone of ref_row1[0])
+     - 2 (net11926)
+
+Outside the cone, the pins over 224 ps are loads of u_pixel_in on net10049 (place10049), scan
+enable pins on net13153 (wire13161) and the two mux pins of net13151. At SS they also include three
+pins of the fab clock gate output u_axi_bridge.fab_gclk, a clock net that repair_design leaves
+alone, and at FF three scan enable pins on net13215 (wire13223).
+
+The spare clusters sit among the cone's cells. The bounding box of the fan-in (60.8 to 272.6 um by
+26.3 to 195.3 um) holds 795 spares of 42 clusters, and in nine clusters a spare abuts a cone cell
+(under 0.3 um between centres). The select nets end in two columns of mux cells, at x of about 228
+and 271 um. Cluster bl_r15c22 (centre 228.2, 158.8 um) lies in net11872's load column, with 12 of
+its spares inside the net's bounding box and one 0.68 um from a load. bl_r11c22 and fc_r17c22 are
+2.2 and 3.5 um from its loads. net11926's bounding box holds the 14 spares of bl_r14c18, and its
+nearest spare is 5.5 um from place11925 (bl_r11c22). We found no sign that the spares moved the
+cone, as net11872 has the driver, load count, far-load distance and pin capacitance of release_1_1.
+The global route reports no overflow on any layer, with M5 to M7 at 0.9 to 7.2% usage (GRT-0096 in
+the log of base_1_2's first global-route step), so overall congestion does not force the drop to M2
+and M3.
+
+The estimate in this cone is still not held to the ceiling. Repair caught net11872 this time, but
+net11926 and net11923 passed under the ceiling and came out over it at 6_grt.odb, and net11926 is
+now the worst pin at SS. At FF it reads 238.4 ps, so the ratio of 1.35 that the margin was set from
+would put its extraction at about 322 ps, over the 320 ps limit. We see no evidence that the spares
+cause the rise, but the routing demand around the clusters was not measured.
+
+Not checked on base_1_2:
+
+* There is no extraction yet, so the ratio of extraction to estimate was not measured and the
+  322 ps is a projection.
+* The judged route was rebuilt by rerunning global route on 5_shift.odb, not read from the flow's
+  session. wire21036 confirms that repair saw net11872 over the ceiling, but we did not check which
+  other nets it buffered.
+* Routing demand in the GCells around the spare clusters was not measured. release_1_1's databases
+  are not kept, so its placement was compared only through net11872's loads, distance and pin
+  capacitance.
+* Shift mode, a session with the FF corner alone and the guides stored in 6_grt.odb were not
+  checked.
+
 Report lines
 ============
 
@@ -152,6 +282,33 @@ The route on 5_shift.odb that repair_design judged, and the FF extraction of rel
     place11871/A ^ 152.5:167.2 v 150.2:164.9
 
     place11871/A ^ 244.6:266.8 v 242.0:264.1
+
+Global route of base_1_2 (SS line, then FF line). net11872 on the route that repair_design judged,
+net21028 behind wire21036, then net11926 on the judged route and on 6_grt.odb::
+
+    [INFO GRT-0237] Net net11872 global route wire length: 158.46um
+    place11871/A ^ 225.2:245.6 v 214.0:234.1
+    place11871/A ^ 216.2:236.2 v 213.7:233.6
+
+    [INFO GRT-0237] Net net21028 global route wire length: 103.74um
+            Layer M2   : 30.78um
+            Layer M3   : 29.64um
+            Layer M5   : 13.11um
+            Layer M7   : 30.21um
+    place11871/A ^ 109.4:121.6 v 106.4:118.6
+    place11871/A ^ 111.5:123.9 v 110.7:123.1
+
+    [INFO GRT-0237] Net net11926 global route wire length: 216.60um
+    u_ref_reader.ref_row1[0]$_SDFFE_PN0P__D_NOR2x1_ASAP7_75t_L_Y_B_OA21x2_ASAP7_75t_L_Y_B_AO21x1_ASAP7_75t_L_Y_A2_AO21x1_ASAP7_75t_L_Y_A2_NAND2x1_ASAP7_75t_L_Y_A_AO21x1_ASAP7_75t_L_Y_A2_OR3x1_ASAP7_75t_L_Y/A ^ 216.6:221.7 v 183.3:187.6
+    u_ref_reader.ref_row1[0]$_SDFFE_PN0P__D_NOR2x1_ASAP7_75t_L_Y_B_OA21x2_ASAP7_75t_L_Y_B_AO21x1_ASAP7_75t_L_Y_A2_AO21x1_ASAP7_75t_L_Y_A2_NAND2x1_ASAP7_75t_L_Y_A_AO21x1_ASAP7_75t_L_Y_A2_OR3x1_ASAP7_75t_L_Y/A ^ 153.1:156.9 v 147.5:151.2
+
+    [INFO GRT-0237] Net net11926 global route wire length: 241.68um
+            Layer M2   : 18.81um
+            Layer M3   : 59.28um
+            Layer M4   : 87.78um
+            Layer M5   : 67.26um
+    u_ref_reader.ref_row1[0]$_SDFFE_PN0P__D_NOR2x1_ASAP7_75t_L_Y_B_OA21x2_ASAP7_75t_L_Y_B_AO21x1_ASAP7_75t_L_Y_A2_AO21x1_ASAP7_75t_L_Y_A2_NAND2x1_ASAP7_75t_L_Y_A_AO21x1_ASAP7_75t_L_Y_A2_OR3x1_ASAP7_75t_L_Y/A ^ 289.0:295.6 v 259.6:265.7
+    u_ref_reader.ref_row1[0]$_SDFFE_PN0P__D_NOR2x1_ASAP7_75t_L_Y_B_OA21x2_ASAP7_75t_L_Y_B_AO21x1_ASAP7_75t_L_Y_A2_AO21x1_ASAP7_75t_L_Y_A2_NAND2x1_ASAP7_75t_L_Y_A_AO21x1_ASAP7_75t_L_Y_A2_OR3x1_ASAP7_75t_L_Y/A ^ 232.7:238.4 v 227.8:233.5
 
 Notes and what was not checked
 ==============================
