@@ -11,6 +11,8 @@ BYPASS_INPUTS := eco/bypass_eco.tcl eco/bypass_stage.tcl $(ECO_INPUTS)
 # patch on cells under a strap kept such a violation through three attempts without (run
 # eco_bypass_trial2).
 export ECO_BYPASS_NEIGHBOUR ?= 0.5
+# The route's own thread count, so that a count given for it leaves the base's ECO stages alone.
+export ECO_BYPASS_THREADS ?= $(ECO_THREADS)
 
 .PHONY: eco-base eco-bypass-synth eco-bypass-patch
 
@@ -20,7 +22,7 @@ eco-base:
 	  $(ECO_BASE_DIR)/6_final.gds
 
 $(BUILD_DIR)/.bypass.sha: FORCE eco-base
-	$(call stage_hash,$(ECO_BASE_ODB) $(BYPASS_INPUTS),$(ECO_SETTINGS) ECO_BYPASS_NEIGHBOUR)
+	$(call stage_hash,$(ECO_BASE_ODB) $(BYPASS_INPUTS),$(ECO_SETTINGS) ECO_BYPASS_NEIGHBOUR ECO_BYPASS_THREADS)
 
 # The patch session leaves 7_bypass_repair.odb with its guides; the route sessions write
 # 7_bypass.odb; the timing after the route is reported in each mode.
@@ -28,7 +30,8 @@ $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/.bypass.sha
 	$(call run_step,7_bypass,env ECO_STAGE=7_bypass ECO_BASE_ODB=$(ECO_BASE_ODB) \
 	  ECO_NETS_FILE=$(BUILD_DIR)/7_bypass_nets.txt $(OPENROAD) eco/bypass_stage.tcl)
 	$(call run_step,7_bypass_route,env ECO_PHASE=route ECO_MODE=func ECO_INPUT=none ECO_STAGE=7_bypass \
-	  ECO_NEIGHBOUR=$(ECO_BYPASS_NEIGHBOUR) $(ECO_ROUTER) flow/eco.tcl)
+	  ECO_NEIGHBOUR=$(ECO_BYPASS_NEIGHBOUR) ECO_THREADS=$(ECO_BYPASS_THREADS) THREADS=$(ECO_BYPASS_THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(ECO_BYPASS_THREADS) flow/eco.tcl)
 	$(call run_step,7_bypass_func,env ECO_PHASE=report ECO_MODE=func ECO_INPUT=none ECO_STAGE=7_bypass \
 	  $(OPENROAD) flow/eco.tcl)
 	$(call run_step,7_bypass_shift,env ECO_PHASE=report ECO_MODE=shift ECO_INPUT=none ECO_STAGE=7_bypass \
