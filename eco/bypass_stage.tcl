@@ -17,7 +17,7 @@ foreach {layers adjustment} $::env(GRT_ADJUSTMENTS) {
 global_route -start_incremental
 set ::eco_stage $stage
 source eco/bypass_eco.tcl
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/${stage}_congestion.rpt
+global_route -end_incremental -allow_congestion
 puts $log "nets changed by the patch: [dict size $changed], with wires removed: $unwired"
 puts $log "nets left without guides by the incremental global route, given guides over their pins: [eco_guide_bare_nets $block]"
 eco_save_guides $block $build/${stage}_guides.txt

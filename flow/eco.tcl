@@ -480,10 +480,9 @@ puts $log [format "cells added or resized %d, removed %d; wires removed by the r
 flush $log
 # The incremental global route judges the new nets against the capacity left by the full route, and
 # in base_1_2's first functional round (45 hold buffers) it stopped with GRT-0116. The detailed
-# router decides, and a round passes only with no violation, so the congested gcells are written
-# down and the round goes on.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage}_congestion.rpt
-puts $log "incremental global route: congestion report $reports/${stage}_congestion.rpt"
+# router decides, and a round passes only with no violation, so the round goes on past congestion.
+# The incremental route writes no congestion report; its GRT-0115 warning stands in the log.
+global_route -end_incremental -allow_congestion
 
 # NETS WITHOUT GUIDES
 # The incremental global route left 6 of the 107 nets of trial_base's shift round without guides
