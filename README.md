@@ -21,7 +21,8 @@ clock hub row stands at the centre, 67 um above the south edge.
 Release 1.2 makes the block ready for late changes and carries one in: a per-stream filter bypass
 (STREAM_CFG[s] bit 16, BYPASS; Awash-TNR interface, Registers and Function). It has two databases,
 neither of which is signed off yet. The release run of base_1_2 (runs/base_1_2.rst) routed with no
-violation, and its ECO rounds left less room for a later change than the targets ask:
+violation, its functional ECO rounds left less room for a later change than the targets ask, and
+its first shift-mode round stopped in its route, so it reached neither fill nor sign-off:
 
 - base_1_2: release 1.1's RTL with spare cells in the layout (1,120 cells in 56 clusters, about 1.4%
   of the cells: 1% of each region's cells, raised where the 25 um reach needs more clusters; run
@@ -239,7 +240,9 @@ reruns when the content of its inputs or settings changes.
   base_1_2, runs/base_1_2.rst) the two functional rounds left setup at +14.4 ps at SS and hold at
   +8.9 ps at FF, so both targets are missed there: each round's route gave back about 4.5 ps of
   setup and 3.3 ps of hold that its repair session had counted, since the repair removes the wires
-  of every net that it touches, Vt swaps included.
+  of every net that it touches, Vt swaps included. Its first shift-mode round (97 hold buffers)
+  then stopped after three attempts on a released net that shorted with a held net's bare
+  scan-enable pin. base_1_2 is to be run again with the changes listed in its record.
 - The switch check of a BYPASS change while busy (divergent) was shown failing only on a scratch
   fault of the RTL, not on a committed fault case.
 - Hold at FF has 5.9 ps (shift) and 6.2 ps (func) of slack, and setup at SS 15.5 ps; SRAM paths rest
