@@ -239,3 +239,8 @@ Records:
 * ``trial_base.rst``: the base of release 1.2 with spare cells, from synthesis to GDS, for the ECO
   round to be measured on; hold at FF +1.5 ps in the flow's final report. Its picture is
   ``trial_base.png``.
+* ``base_1_2.rst``: the release run of release 1.2's base from a clean clone, with spares clear of
+  the M5 straps; routed with no violation, but its functional ECO rounds left setup +14.4 ps and
+  hold +8.9 ps, and its first shift-mode round stopped on a short with a held net's bare pin. Its
+  picture is the placement, ``base_1_2.png``. ``eco_route.rst`` also holds run eco_bypass_trial3,
+  the bypass patch routed with the neighbour release.

@@ -242,6 +242,10 @@ now the worst pin at SS. At FF it reads 238.4 ps, so the ratio of 1.35 that the 
 would put its extraction at about 322 ps, over the 320 ps limit. We see no evidence that the spares
 cause the rise, but the routing demand around the clusters was not measured.
 
+After base_1_2's detailed route, the ECO round's extraction (the flow's own, equal to sign-off's on
+trial_base) read no slew or capacitance miss in either mode, so net11926 stayed under the 320 ps
+limit there. Its extracted slew was not read pin by pin.
+
 Not checked on base_1_2:
 
 * There is no extraction yet, so the ratio of extraction to estimate was not measured and the
