@@ -521,6 +521,19 @@ proc eco_route_pass {block guide_file boxes log report tile_um margin_um reach_u
       set reach_box [expr {int($neighbour_um * $dbu)}]
       foreach {match sources x0 y0 x1 y1} [regexp -all -inline \
           {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        # A held net shows the router its pins bare, and a short with such a pin releases the net
+        # that owns it (base_1_2's first shift round: a released net shorted with a scan-enable
+        # pin three times).
+        foreach {pin_match pin_name} [regexp -all -inline {iterm:(\S+)} $sources] {
+          set iterm [$block findITerm $pin_name]
+          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            set owner [$iterm getNet]
+            if {![$owner isSpecial] && [$owner getSigType] ni {POWER GROUND CLOCK}} {
+              dict set redo [$owner getName] $owner
+              puts $log "violation with the pin $pin_name: its net [$owner getName] is routed again"
+            }
+          }
+        }
         if {![regexp {net:(VDD|VSS)\M} $sources]} {
           continue
         }

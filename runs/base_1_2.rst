@@ -145,6 +145,14 @@ attempt, each from this run:
   margin put 7,832 endpoints into repair in run route_shift, so it is to be weighed at global route
   before a change.
 
+Run shift1_retry repeated the first shift-mode round's route from base_1_2's 7_eco_shift1_repair.odb
+with ECO_NEIGHBOUR = 0.5 and the pin-owner release, at 8 threads. Passes 1 and 2 routed as before.
+In pass 3 the spacing violation to VDD released 29 neighbour nets, and in pass 4 it was gone, but
+rd_data[5] then shorted with u_axi_bridge.u_b_fifo.rd_data[4] on M2 beside the same pins and
+reached its third attempt, and the route stopped again (1,905 s, 9.1 GB). The pin-owner release was
+not exercised, since no short with a bare pin came up. Where several held nets crowd one set of
+pins, releasing only the nets named in each violation does not converge within three attempts.
+
 The run is to be repeated from the stage that the chosen change touches.
 
 The picture is the placement (runs/base_1_2.png); no later layout picture was written.
