@@ -89,7 +89,8 @@ of which passed (runs/release_1_1.rst). The RTL is the frozen RTL 8240d16 with o
 (6bcf8a8), which rewrites the start_hold index of ring_control because Icarus rejected it and is
 proved equal by `make equiv-ring-control`. Release 1.0 (commit d8cdfb6, run release_1_0) failed
 sign-off on one slew miss at FF; release 1.1 differs from it only in the global-route stage's slew
-margin. Later commits change records and documents only. SRAM paths and SRAM power rest on
+margin. The table gives release_1_1's figures; the release 1.2 work after c17c54e (spares, ECO
+rounds, the bypass) has no signed-off figure yet (runs/base_1_2.rst). SRAM paths and SRAM power rest on
 typical-only views (derated 10% for timing), so those figures are estimates.
 
 | target | specification | measured | source | state |
@@ -242,7 +243,9 @@ reruns when the content of its inputs or settings changes.
   setup and 3.3 ps of hold that its repair session had counted, since the repair removes the wires
   of every net that it touches, Vt swaps included. Its first shift-mode round (97 hold buffers)
   then stopped after three attempts on a released net that shorted with a held net's bare
-  scan-enable pin. base_1_2 is to be run again with the changes listed in its record.
+  scan-enable pin. With the neighbour release that round's route cleared its spacing violation to
+  VDD but stopped again on a short between two released nets beside the same pins (run
+  shift1_retry). base_1_2 is to be run again with the changes listed in its record.
 - The switch check of a BYPASS change while busy (divergent) was shown failing only on a scratch
   fault of the RTL, not on a committed fault case.
 - Hold at FF has 5.9 ps (shift) and 6.2 ps (func) of slack, and setup at SS 15.5 ps; SRAM paths rest
