@@ -338,7 +338,10 @@ typical-only views and are estimates.
        (flow/eco_route.tcl).
      - ECO rounds on trial_base (run eco_trial): functional hold at FF +1.5 -> +9.7 ps and shift
        hold +7.5 -> +14.0 ps in two rounds, with 1 and 3 untouched wires changed of about 97,000.
-       The bypass ECO's hold per mode and corner before and after: not yet run.
+       In run base_1_2 the two functional rounds left hold at +8.9 ps and setup at +14.4 ps, and
+       the first shift round's route stopped (runs/base_1_2.rst): not met there. The bypass patch
+       on trial_base (run eco_bypass_trial3): hold +12.5 ps (func) and +14.0 ps (shift) at FF
+       after its route, in the flow's extraction. On a signed-off base: not yet run.
    * - E5
      - Setting ECO_REPAIR = 1 after the base is signed off makes a clean rebuild differ from the
        signed-off base, and an ECO variant that inherits it adds cells that fail base_layers.
@@ -347,7 +350,8 @@ typical-only views and are estimates.
        and the ECO variant runs with the repair rounds off.
      - ECO_REPAIR = 1 and the margins were settled on trial_base's routed database (run
        eco_trial, runs/eco_route.rst) before the base run. The base's clean rebuild and the
-       ECO's [frozen] check: not yet run.
+       ECO's [frozen] check: not yet run on a release base; on trial_base the routed patch passed
+       frozen 4 of 4 with base_layers kept (run eco_bypass_trial3).
    * - B1
      - hold_write_addr is the write side of the 12-beat hold buffer, which takes a sub-block's
        beats before its SAD is summed. Its lead over the lookups is 0, 1 or 2 sub-blocks, depending
