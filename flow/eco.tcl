@@ -142,7 +142,31 @@ if {$phase eq "check"} {
   exit
 }
 
+# SHIFT-MODE CORNER
+# Sign-off times each corner in a session of its own, and the shift constraints count the port
+# budgets from the register whose scan_clk arrival lies nearest the mean at that corner, on the
+# extracted parasitics and with every register clocked. base_1_2b's shift rounds, with both corners
+# loaded, the constraints read ahead of the parasitics and scan enable held while they were read,
+# took u_axi_bridge.u_w_fifo.storage[0][34] as the reference and read +17.0 ps of hold at FF on
+# scan_in[3], where sign-off took u_tile_cache.s1_tag[15] and read +8.0 ps. Scratch sessions on
+# base_1_2b's final database (run shiftref): the fast corner alone and the parasitics first still
+# took another register (+17.1 ps) while scan enable was held; with it free as well they took
+# s1_tag[15] and read +7.97 ps. The shift rounds repair hold, which is judged at FF, so they load
+# the fast corner alone, and read their constraints after the parasitics, without the scan-enable
+# case (below).
+if {$mode eq "shift"} {
+  set ::env(CORNERS) fast
+}
 source flow/corners.tcl
+proc read_parasitics {spef} {
+  if {[llength $::corners] > 1} {
+    foreach corner $::corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
 if {$phase eq "report"} {
   if {![file exists $repaired]} {
     exit
@@ -181,15 +205,9 @@ set ::clock_tree_built 1
 if {$mode eq "func"} {
   read_sdc $::env(SDC_FILE)
   unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
-} elseif {$mode eq "shift"} {
-  # Scan enable is freed, since held at 1 it stops the clock gates' clock arc (see the shift stage).
-  read_sdc $::env(SHIFT_SDC_FILE)
-  unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
-} else {
+} elseif {$mode ne "shift"} {
   error "eco: ECO_MODE must be func or shift, not $mode"
 }
-source flow/clock_check.tcl
-require_clocked_registers $stage
 
 # PARASITICS
 # Extracted with the kit's rules, as the final stage does; both corners take the same file.
@@ -206,9 +224,30 @@ if {$phase eq "repair"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
 }
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+read_parasitics $spef
+if {$mode eq "shift"} {
+  # SHIFT-MODE CONSTRAINTS
+  # Read after the parasitics, as sign-off reads them, since the port budgets refer to the
+  # register nearest the mean clock arrival when the constraints are read (see the corner above).
+  # Scan enable is free, since held at 1 it stops the clock gates' clock arc in OpenSTA (see the
+  # shift stage); it is left out of a copy of the constraints from the start, so that the
+  # registers behind the clock gates count in that mean, as they do in sign-off.
+  set file [open $::env(SHIFT_SDC_FILE)]
+  set text [read $file]
+  close $file
+  set held [regsub -all -line \
+    "^set_case_analysis 1 \\\[get_ports $::env(SCAN_ENABLE_PORT)\\\]\$" $text "" text]
+  if {$held != 1} {
+    error "eco: $::env(SHIFT_SDC_FILE) holds scan enable $held times, not once, in the line that this round leaves out"
+  }
+  set free_sdc $build/${stage}_shift_free.sdc
+  set file [open $free_sdc w]
+  puts -nonewline $file $text
+  close $file
+  read_sdc $free_sdc
 }
+source flow/clock_check.tcl
+require_clocked_registers $stage
 
 source flow/report_timing.tcl
 # sta's slack figures are in seconds.
@@ -418,9 +457,7 @@ if {$repair_setup} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
       -skip_gate_cloning -skip_buffer_removal
     set estimate [expr {[sta::worst_slack_cmd max] * 1e12}]
-    foreach corner {slow fast} {
-      read_spef -corner $corner $spef
-    }
+    read_parasitics $spef
     set extracted [expr {[sta::worst_slack_cmd max] * 1e12}]
     puts $log [format "setup pass %d: WNS %.1f ps on the repair's estimate, %.1f ps on the extracted parasitics" \
       $setup_pass $estimate $extracted]
