@@ -185,6 +185,88 @@ proc eco_read_boxes {file_name} {
   return $boxes
 }
 
+# PATCHES
+# The router's patches (RECT in the DEF) are not path shapes, and the path iterator leaves them out.
+# Held nets were shown to the router without them, and it routed new wires beside them that broke
+# the deck's corner-spacing and end-of-line rules: sign-off's routing check of run base_1_2c found
+# 22 such markers, each between a net that an ECO round routed and a held net's patch. The wire's
+# opcodes are decoded here for them ("dbWireCodec", odb): a RECT's four operands are offsets from
+# the last point, on the current layer. On base_1_2c's 7_eco.odb this gave net9927's 28 patches,
+# equal to its DEF (run patchfix).
+# Returns {layer x0 y0 x1 y1} for each patch, in database units.
+proc eco_wire_rects {wire} {
+  set block [$wire getBlock]
+  set tech [[$block getDataBase] getTech]
+  set rects {}
+  set length [$wire length]
+  set layer NULL
+  set x 0
+  set y 0
+  set count 0
+  set points {}
+  for {set i 0} {$i < $length} {incr i} {
+    set op [$wire getOpcode $i]
+    set code [expr {$op & 0x1F}]
+    set data [$wire getData $i]
+    switch -- $code {
+      0 - 1 - 13 {
+        set layer [odb::dbTechLayer_getTechLayer $tech $data]
+        set count 0
+      }
+      2 {
+        lassign [dict get $points $data] x y layer
+        set count 0
+      }
+      4 {
+        set start $i
+        set x $data
+        set flags $op
+        if {$count == 0} {
+          incr i
+          set y [$wire getData $i]
+          set flags [$wire getOpcode $i]
+        }
+        if {$flags & 0x80} {
+          incr i
+        }
+        incr count
+        dict set points $start [list $x $y $layer]
+      }
+      5 {
+        set start $i
+        set y $data
+        if {$op & 0x80} {
+          incr i
+        }
+        incr count
+        dict set points $start [list $x $y $layer]
+      }
+      6 {
+        incr count
+        dict set points $i [list $x $y $layer]
+      }
+      7 {
+        set via [odb::dbVia_getVia $block $data]
+        set layer [expr {$op & 0x80 ? [$via getTopLayer] : [$via getBottomLayer]}]
+        dict set points $i [list $x $y $layer]
+      }
+      8 {
+        set via [odb::dbTechVia_getTechVia $tech $data]
+        set layer [expr {$op & 0x80 ? [$via getTopLayer] : [$via getBottomLayer]}]
+        dict set points $i [list $x $y $layer]
+      }
+      14 {
+        set dx0 $data
+        set dy0 [$wire getData [incr i]]
+        set dx1 [$wire getData [incr i]]
+        set dy1 [$wire getData [incr i]]
+        lappend rects [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+      }
+    }
+  }
+  return $rects
+}
+
 # Shapes get a truncated end style (STRIPE), so that the router reads each one exactly as drawn.
 proc eco_add_shapes {net wire} {
   set swire [odb::dbSWire_create $net ROUTED]
@@ -205,6 +287,9 @@ proc eco_add_shapes {net wire} {
         odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] STRIPE
       }
     }
+  }
+  foreach rect [eco_wire_rects $wire] {
+    odb::dbSBox_create $swire {*}$rect STRIPE
   }
 }
 

@@ -123,3 +123,76 @@ Flow's final report (flow extraction, both corners, functional mode):
 
 104,257 cells (14,087 buffers, SLVT 1.0%), cell area 13,743.0 um2, macros 17,029.3 um2, utilization
 55.0%; die 293.976 x 197.640 um (58,101 um2), core 289.656 x 193.320 um.
+
+Sign-off
+========
+
+``make -o build/tnr/7_route.odb signoff-run SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` (e3733ab, GDS
+streamed by 6ad61c9's flow/gds.py), 09:42 to 11:15 UTC: SIGNOFF FAIL, 27 checks passed, routing
+failed; frozen, antenna, rebuilt, levels, faults and record not applicable. The record run wrote
+20 tnr-base figures into the clone's runs/signoff.csv; they are not committed, since the base is to
+be built again (below).
+
+* Passed: lock, size, structure, design (14 of 14), equiv (6 of 6), bench (18 of 18), placement,
+  coverage, lvs (7 of 7: no wire of the database missing from the GDS, no short, no open of 97,419
+  nets), crossings, power, grid, parasitics, electrical (13 of 13), slack (45 of 45), corners,
+  gatesim (24 of 24), macros, ir, drc (3 of 3: 0 violations of the deck's 258 rules), mutants,
+  exceptions, constrained, clocks, sdc, rtl (6 of 6), goals.
+* Failed: routing, 5 of 9 items: 22 markers of the router's checker, Corner_Spacing on M2 (9) and
+  M4 (4) and Lef58EolKeepOut on M2 (6) and M4 (3), at 13 places, all inside router areas of the
+  ECO rounds' passes (the first functional and the first shift-mode round). The first one read,
+  fc_line_filled[75] against net9927 at (120.699, 68.985) um, is a net released as a neighbour in
+  the first shift-mode round, beside a held net with 28 patches.
+  Cause: a held net is shown to the router as special wires copied from its path shapes, and the
+  path iterator leaves out the router's patches (RECT), so the router placed wires against patches
+  that it did not see and its own check reported 0 violations. The fix (flow/eco_route.tcl,
+  eco_wire_rects) adds each held net's patches to its shapes; run patchfix below tests it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - check
+     - SS
+     - TT
+     - FF
+   * - func
+     - setup (worst of setup, output and recovery)
+     - +18.6 ps (u_fetch_engine.bucket[3][13] to bucket[3][5])
+     - +152.9 ps
+     - +213.3 ps
+   * - func
+     - hold
+     - +30.0 ps
+     - +19.6 ps
+     - +14.0 ps (u_blend_lane.hold[0][4] to hold[4][4], lane 2)
+   * - shift
+     - hold
+     - +30.0 ps
+     - +19.6 ps
+     - +14.0 ps (the same path)
+   * - shift
+     - removal
+     - +57.3 ps
+     - +32.5 ps
+     - +17.0 ps
+   * - both
+     - slew, capacitance
+     - no pin over (worst slew 290.4 ps of 320)
+     - no pin over
+     - no pin over (worst slew 301.8 ps)
+
+Shift-mode hold at FF is +14.0 ps, against base_1_2b's +8.0 ps: the port path scan_in[3] is no
+longer the worst. Power 82.16 mW at TT on the workload (macros 43.29, clock 11.38, leakage 1.94 mW);
+static IR drop VDD 2.01% (14.1 mV), VSS 2.24% (15.7 mV), both at the first tag macro; die 58,101.4
+um2, cell area 13,517 um2 (sign-off's count), wire length 563,252 um.
+
+Project checks (``make -o build/tnr/7_route.odb -o build/tnr/6_final.odb -k -j 1 scan-shift ...
+spare-table SPARE_TABLE_RUN=base_1_2c THREADS=2``, beside the sign-off run): all passed. scan-shift
+8 of 8 chains (2,276 / 2,275 / 2,276 / 2,275 / 2,276 / 2,275 / 1,435 / 79); reset-xcheck 12 control
+outputs known for 3,000 ns; clock-figures: core_clk insertion 314.6 ps at SS and 197.5 ps at FF,
+skew 45.2 and 32.7 ps, gate spread 0.3 ps, fab_clk 278.4 / 178.0 ps (skew 21.5 / 30.6 ps), reg_clk
+286.8 / 183.7 ps, scan_clk in shift 373.1 / 224.0 ps (skew 58.2 / 50.6 ps); utilization 55.0%;
+SLVT share 1.1%; idle-power 6.71% (5.257 of 78.327 mW, TT); enable-rule FC 2, BL 2, WB 1, RC 2
+gates; view-check 22 of 22 on the views rebuilt from this database; spare-table 1,120 spares in 56
+clusters unchanged from placement to the final database (doc/spare_table.rst).
