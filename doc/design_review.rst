@@ -344,8 +344,12 @@ typical-only views and are estimates.
        after its route, in the flow's extraction. Run base_1_2b (third attempt at the rounds,
        runs/base_1_2b.rst): +14.0 ps (func) and +14.0 ps (shift) at FF in the flow's final report;
        the bypass on it (run eco_1_2): +10.3 ps (func) and +9.8 ps (shift) after its route. In
-       base_1_2b's sign-off run: +14.0 ps (func) and +8.0 ps (shift, a scan input's port path), so
-       shift-mode hold is not met yet; neither database is signed off (drc open).
+       base_1_2b's sign-off run: +14.0 ps (func) and +8.0 ps (shift, a scan input's port path,
+       which the flow's shift rounds timed against another reference). Run base_1_2c, with the
+       shift rounds on sign-off's reference (runs/base_1_2c.rst): +14.0 ps at FF in both modes in
+       its sign-off run, so the margin is met there; the bypass on it (run eco_1_2c): +10.4 ps
+       (func) and +9.8 ps (shift) after its route, in the flow's extraction. Neither database is
+       signed off (routing open, runs/base_1_2c.rst).
    * - E5
      - Setting ECO_REPAIR = 1 after the base is signed off makes a clean rebuild differ from the
        signed-off base, and an ECO variant that inherits it adds cells that fail base_layers.
@@ -356,7 +360,8 @@ typical-only views and are estimates.
        eco_trial, runs/eco_route.rst) before the base run. The base's clean rebuild: not yet
        run from an empty build/ at the final commit. The ECO's [frozen] check on base_1_2b's
        database: 4 of 4 with base_layers kept (run eco_1_2's sign-off run); on trial_base the
-       routed patch passed it too (run eco_bypass_trial3).
+       routed patch passed it too (run eco_bypass_trial3); on base_1_2c's: 4 of 4 with base_layers kept (run eco_1_2c's sign-off run, which failed
+       routing and lvs).
    * - B1
      - hold_write_addr is the write side of the 12-beat hold buffer, which takes a sub-block's
        beats before its SAD is summed. Its lead over the lookups is 0, 1 or 2 sub-blocks, depending

@@ -255,3 +255,12 @@ Records:
   spares, 105 nets, route 37.9 minutes at 8 threads, 10.3 GB, 0 violations); frozen and equiv
   passed in its sign-off run, which failed lvs and drc on the same GDS step and was then stopped
   by the out-of-memory killer.
+* ``base_1_2c.rst``: the base's ECO rounds again from base_1_2's routed database at e3733ab, with
+  the repair's extraction in a session of its own (the router's patches kept) and the shift-mode
+  rounds on sign-off's port reference (run shiftref): functional setup +18.6 ps at SS, hold +14.0 ps
+  at FF in both modes in sign-off; the sign-off run failed routing alone, on 22 markers beside held
+  nets' patches that the ECO route did not show the router; run patchfix tests the fix. Its picture
+  is the final layout, ``base_1_2c.png``.
+* ``eco_1_2c.rst``: the filter bypass on base_1_2c's final database by spares and metal only (50
+  spares, 105 nets, route 35.0 minutes at 8 threads, 10.2 GB, 0 violations), its sign-off run and
+  project checks. Its picture is the final layout, ``eco_1_2c.png``.

@@ -83,7 +83,7 @@ hold at FF with the fast corner alone). Memory is the step's peak as /usr/bin/ti
        wires changed (those neighbours and a net of their pass)
      - shift hold +4.2 / +13.5 ps
    * - shift 2
-     - 206 s, 4.2 GB: 4 direct delay buffers (three scan inputs and one data input, at +13.5 to
+     - 206 s, 4.2 GB: 4 direct delay buffers (three flops' SI pins and one D pin, at +13.5 to
        +14.0 ps)
      - 248 s, 3.9 GB: 8 nets in 2 passes, 0 violations, 0 of 97,388 untouched wires changed
      - shift hold +13.5 / +14.0 ps
@@ -128,7 +128,7 @@ Sign-off
 ========
 
 ``make -o build/tnr/7_route.odb signoff-run SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` (e3733ab, GDS
-streamed by 6ad61c9's flow/gds.py), 09:42 to 11:15 UTC: SIGNOFF FAIL, 27 checks passed, routing
+streamed by 6ad61c9's flow/gds.py), 09:42 to 11:23 UTC: SIGNOFF FAIL, 27 checks passed, routing
 failed; frozen, antenna, rebuilt, levels, faults and record not applicable. The record run wrote
 20 tnr-base figures into the clone's runs/signoff.csv; they are not committed, since the base is to
 be built again (below).
@@ -196,3 +196,25 @@ skew 45.2 and 32.7 ps, gate spread 0.3 ps, fab_clk 278.4 / 178.0 ps (skew 21.5 /
 SLVT share 1.1%; idle-power 6.71% (5.257 of 78.327 mW, TT); enable-rule FC 2, BL 2, WB 1, RC 2
 gates; view-check 22 of 22 on the views rebuilt from this database; spare-table 1,120 spares in 56
 clusters unchanged from placement to the final database (doc/spare_table.rst).
+
+Run patchfix
+============
+
+A test of the held patches (flow/eco_route.tcl at 2069596) on base_1_2c's 7_eco.odb, in a scratch
+build folder: the wires of the 27 signal nets named in sign-off's 22 routing markers (the clock
+nets in them kept) were removed, their guides kept, and flow/eco.tcl's route phase routed them at
+6 threads with every other net held, now with its patches among its shapes; then the final stage,
+the GDS and ``signoff run signoff/tnr.toml --only routing`` on a scratch variant naming that
+database.
+
+* Route: 1,559 s, 7.9 GB; 3 passes (3, 24 and 63 nets). In pass 2 the router found 3 violations
+  with held shapes (at (122.634, 69.913) and (138.546, 79.363) um, beside the markers' places),
+  which released 59 neighbour nets; pass 3 routed clean. 57 of 97,369 untouched nets' wires changed
+  (those neighbours). The router reported no violation at these places in base_1_2c's rounds, where
+  it did not see the patches.
+* Flow's final report: functional setup +18.4 ps at SS, hold +14.0 ps at FF.
+* Sign-off's routing check (1,247 s): passed, 6 of 6 items, 0 router violations, no short, 0 of
+  97,417 signal nets open.
+
+The list of nets came from sign-off's report, so this is a test of the fix, not a flow step: the
+base's rounds must run again with it.

@@ -33,56 +33,55 @@ Release 1.2 makes the block ready for late changes and carries one in: a per-str
   default), whose design is release 1.2's RTL in rtl/ and whose [frozen] table keeps base_1_2's base
   layers, pins, pin order and outline.
 
-Neither database is signed off yet. Run base_1_2b (runs/base_1_2b.rst) took base_1_2's routed
-database through a third attempt at the ECO rounds, fill and GDS, and run eco_1_2 (runs/eco_1_2.rst)
-carried the bypass onto its final database. Their sign-off runs (``--record``, fb25a6a) failed lvs,
-drc and, in the base's (the ECO's was stopped before it), routing: lvs and drc found 10 (base) and 9 (ECO) ECO-routed M2 wires of the database 6 nm
-short in the GDS, and drc found rule classes that stock blocks do not break (V1.M2.EN.2, M2.S.6,
-M3.S.6, V1.S.3, M4.S.2). 6ad61c9 streams the GDS from a DEF copy without the short last points;
-with it sign-off's lvs passes 7 of 7 items on both databases (runs gdsfix_base and gdsfix_eco), but
-drc keeps the five rule classes with the same counts (run gdsfix_base), so they lie in the layout:
-each ECO round's repair session extracted parasitics and then wrote its database, and
-extract_parasitics drops the router's M2 patches at stacked vias (7_route.odb's DEF: 170,096 patch
-rectangles before, 641 after). The repair now extracts in a session of its own (its first round's
-repair database keeps 169,891 of them, run ecotest2); the ECO rounds and everything after them must
-run again. The ECO database's sign-off
-run was stopped by the out-of-memory killer beside three other runs. Each database still needs a
-clean drc and then its whole sign-off run with ``--record`` and then ``--release``.
+Neither database is signed off yet. Run base_1_2c (runs/base_1_2c.rst) took base_1_2's routed
+database through the ECO rounds again at e3733ab, with two fixes since base_1_2b: each repair
+session takes its parasitics from an extraction session of its own, so the router's patches stay in
+the database (169,659 patch rectangles in the final DEF; base_1_2b's rounds had dropped them, and
+its drc failed at the bare via stacks), and the shift-mode rounds judge port paths against the
+reference that sign-off takes (the fast corner alone, the parasitics read first and scan enable free
+from the start; the rounds of base_1_2b read +17.0 ps on scan_in[3] where sign-off read +8.0 ps).
+Its sign-off run (``--record``) passed 27 checks, drc (0 violations) and lvs (7 of 7) among them,
+and failed routing alone: 22 markers of the router's checker (corner spacing and end-of-line
+keep-out on M2 and M4) at 13 places, all inside the ECO rounds' router areas. The ECO route showed
+the router each held net as special wires copied from its path shapes, which leave out the router's
+patches, so new wires were placed against patches that the router did not see. 2069596 adds the
+patches, decoded from each held wire (flow/eco_route.tcl, eco_wire_rects). Run patchfix
+(runs/base_1_2c.rst, Run patchfix) routed the 27 signal nets of those markers again on base_1_2c's
+database with it: 3 router passes in 26 minutes at 6 threads (7.9 GB), where the router now found
+and mended 3 violations beside held patches, and sign-off's routing check on the result passed with
+0 markers. Run eco_1_2c (runs/eco_1_2c.rst) carried the bypass onto base_1_2c's final database; its
+sign-off run passed 27 checks, frozen (base layers kept, no except entry) and equiv (6 of 6) among
+them, and failed routing (base_1_2c's 22 markers and 11 more along the bypass route) and lvs (one
+short on M4, which the router's checker also reports). Both databases must be built again from
+base_1_2's routed database with 2069596 (the ECO rounds, about 85 minutes, the final stage, then the
+ECO variant, about 45 minutes) and signed off with ``--record`` and then ``--release``.
 
-The base's room for an ECO, from base_1_2b's sign-off run (every timing check passed there; the
-timing does not read the GDS): functional setup +18.6 ps at SS (release 1.1: +15.5 ps), hold at FF
-+14.0 ps in func mode and +8.0 ps in shift mode (u_ring_control.access_data[25] SI), so shift-mode
-hold misses the +10 ps that release 1.2 asks by 2.0 ps. The flow's extraction read +14.0 ps in
-shift mode. The path is a scan input's (scan_in[3] to the first flop of its chain), and the
-difference is its input delay: the constraints count port budgets from the mean clock arrival at the
-registers, which the flow's shift-mode session, with scan enable free (held at 1 it stops OpenSTA's
-clock arc through the gates), places 9.1 ps later than sign-off, which holds scan enable at 1
-(runs/base_1_2b.rst, Sign-off).
+The base's room for an ECO, from base_1_2c's sign-off run: functional setup +18.6 ps at SS
+(release 1.1: +15.5 ps), hold at FF +14.0 ps in both modes (release 1.2 asks at least +10 ps).
 
-Release 1.2's figures so far. base_1_2b is commit a098c7f for the ECO rounds (restarted from run
-base_1_2's routed database of b3cabfe) and fb25a6a for its sign-off run; eco_1_2 is a098c7f with its
-GDS step and sign-off run at fb25a6a. None is signed off.
+Release 1.2's figures so far: base_1_2c is commit e3733ab for the ECO rounds (restarted from run
+base_1_2's routed database of b3cabfe) and its sign-off run; eco_1_2c is the same commit. None is
+signed off.
 
-| target | specification | base_1_2b | eco_1_2 | source | state |
+| target | specification | base_1_2c | eco_1_2c | source | state |
 |---|---|---|---|---|---|
-| setup, func, SS | >= 0; base >= +15.5 ps | +18.6 ps (TT +152.9, FF +213.3) | +19.7 ps | sign-off slack (base); flow extraction (ECO) | met; ECO not signed off |
-| hold, func, FF | >= 0; base >= +10 ps | +14.0 ps (SS +30.0, TT +19.6) | +10.3 ps | sign-off slack (base); flow extraction (ECO) | met; ECO not signed off |
-| hold, shift, FF | >= 0; base >= +10 ps | +8.0 ps (SS +30.0, TT +19.6); removal +11.9 ps | +9.8 ps | sign-off slack (base); flow extraction (ECO) | base misses the +10 ps |
-| slew, capacitance | Liberty limits | no miss | no miss | sign-off electrical (base); flow extraction (ECO) | met |
-| power at full load | reported | 82.2 mW at TT (macros 43.3 mW) | not run | sign-off power (base) | estimate |
-| routing (router checker) | no marker | 44,179 Corner_Spacing markers at the dropped patches | not run | sign-off routing | open |
-| static IR drop | <= 3% per rail | VDD 2.01% (14.1 mV), VSS 2.24% (15.7 mV) | not run | sign-off ir | met (base), estimate |
-| core_clk insertion, SS / FF | <= 350 ps | 314.6 / 197.6 ps | 314.7 / 197.6 ps | make clock-figures | met |
-| core_clk skew, SS / FF; gate spread | <= 80 ps; <= 20 ps | 45.2 / 32.7 ps; 0.3 ps | 45.3 / 32.7 ps; 0.3 ps | make clock-figures | met |
+| setup, func, SS / TT / FF | >= 0; base >= +15.5 ps at SS | +18.6 / +152.9 / +213.3 ps | +19.7 / +153.7 / +214.4 ps | sign-off slack | met |
+| hold, func, SS / TT / FF | >= 0; base >= +10 ps at FF | +30.0 / +19.6 / +14.0 ps | +30.1 / +19.7 / +10.4 ps | sign-off slack | met |
+| hold, shift, SS / TT / FF | >= 0; base >= +10 ps at FF | +30.0 / +19.6 / +14.0 ps; removal +57.3 / +32.5 / +17.0 ps | +30.1 / +19.7 / +9.8 ps; removal +58.2 / +33.1 / +17.4 ps | sign-off slack | met |
+| slew, capacitance | Liberty limits | no pin over (worst slew 301.8 of 320 ps at FF) | no pin over (worst slew 301.8 of 320 ps at FF) | sign-off electrical | met |
+| power at full load | reported | 82.16 mW at TT (macros 43.29, clock 11.38, leakage 1.94 mW) | 82.17 mW at TT (macros 43.29, clock 11.39, leakage 1.94 mW) | sign-off power | estimate |
+| static IR drop | <= 3% per rail | VDD 2.01% (14.1 mV), VSS 2.24% (15.7 mV) | VDD 2.01% (14.1 mV), VSS 2.24% (15.7 mV) | sign-off ir | met, estimate |
+| drc; lvs | no class beyond a stock block's; pass | 0 violations; 7 of 7 | 0 violations; 6 of 7 (1 short on M4) | sign-off drc, lvs | met (base); lvs open (ECO) |
+| routing (router checker) | no marker | 22 markers at 13 places (ECO routes beside held patches) | 33 markers and 1 short (the base's 22, 11 along the bypass route) | sign-off routing | open |
+| core_clk insertion, SS / FF | <= 350 ps | 314.6 / 197.5 ps | 314.7 / 197.6 ps | make clock-figures | met |
+| core_clk skew, SS / FF; gate spread | <= 80 ps; <= 20 ps | 45.2 / 32.7 ps; 0.3 ps | 45.2 / 32.7 ps; 0.3 ps | make clock-figures | met |
 | scan shift; reset four-state | every chain; no unknown | 8 of 8 chains; 12 outputs known | 8 of 8 chains; 12 outputs known | make scan-shift, reset-xcheck | met |
 | utilization; SLVT share | 52% at floorplan; <= 35% | 55.0% routed; 1.1% | 55.0%; 1.1% | make utilization, slvt-share | met |
+| idle power | <= 15% of full load | 6.71% (5.257 of 78.327 mW) | 6.71% (5.257 of 78.337 mW) | make idle-power | met, estimate |
+| enable rule; hand-off views | <= 3 gates; view check | FC 2, BL 2, WB 1, RC 2; 22 of 22 | FC 2, BL 2, WB 1, RC 2; 22 of 22 | make enable-rule, view-check | met |
 | spares | about 1%, each kept in place | 1,120 in 56 clusters, all unchanged to the final database | 50 used | make spare-table (doc/spare_table.rst) | met (base) |
 | frozen base layers; equiv | kept; pass | n/a; 6 of 6 | 4 of 4, no except; 6 of 6 | sign-off frozen, equiv | met |
-| lvs | pass | 7 of 7 on 6ad61c9's GDS (failed at fb25a6a) | 7 of 7 on 6ad61c9's GDS (failed at fb25a6a) | sign-off lvs | met |
-| drc | no class beyond a stock block's | fail: V1.M2.EN.2, M3.S.6, M2.S.6, V1.S.3, M4.S.2 | fail: the same classes (at fb25a6a) | sign-off drc | open |
-| hand-off views agree | view check passes | 22 of 22 | 22 of 22 | make views, view-check | met |
-| idle power | <= 15% of full load | 6.71% | 6.71% (5.257 of 78.338 mW) | make idle-power | met, estimate |
-| cells, die | <= 58,150 um2 | 104,255 cells, die 58,101 um2 | 104,255 cells, the same die | flow final report | met |
+| cells, die | <= 58,150 um2 | 104,257 cells, die 58,101 um2 | 104,257 cells, the same die | flow final report | met |
 
 rtl/, tb/ and model/ hold release 1.2. The RTL adds six flops (the four BYPASS bits in ring control,
 and two counters in sad_group that find the looked-up sub-block's stream in pixel_in's block tag
@@ -158,8 +157,8 @@ of which passed (runs/release_1_1.rst). The RTL is the frozen RTL 8240d16 with o
 proved equal by `make equiv-ring-control`. Release 1.0 (commit d8cdfb6, run release_1_0) failed
 sign-off on one slew miss at FF; release 1.1 differs from it only in the global-route stage's slew
 margin. The table gives release_1_1's figures; the release 1.2 work after c17c54e (spares, ECO
-rounds, the bypass) has no signed-off figure yet (Release 1.2 above, runs/base_1_2b.rst and
-runs/eco_1_2.rst). SRAM paths and SRAM power rest on
+rounds, the bypass) has no signed-off figure yet (Release 1.2 above, runs/base_1_2c.rst and
+runs/eco_1_2c.rst). SRAM paths and SRAM power rest on
 typical-only views (derated 10% for timing), so those figures are estimates.
 
 | target | specification | measured | source | state |
@@ -183,8 +182,6 @@ typical-only views (derated 10% for timing), so those figures are estimates.
 | SLVT share | <= 35% of cells | 1.1% (1,072 of 95,037 cells) | make slvt-share (release_1_1) | met |
 | power at full load | reported | 81.9 mW at TT on the workload, of which 43.3 mW the macros (Liberty power plus the specification's adder for each 256x128) | signoff power (release_1_1) | met, estimate |
 | idle power | <= 15% of full load | 6.70% (5.233 of 78.100 mW, TT) | make idle-power, routed netlist and SPEF (release_1_1) | met, estimate |
-| power at full load | reported | 82.2 mW at TT (macros 43.3 mW) | not run | sign-off power (base) | estimate |
-| routing (router checker) | no marker | 44,179 Corner_Spacing markers at the dropped patches | not run | sign-off routing | open |
 | static IR drop | <= 3% per rail | VDD 2.01% (14.1 mV), VSS 2.24% (15.7 mV) at 81.9 mW | signoff ir (release_1_1) | met, estimate |
 | four-state reset simulation | no unknown control output | 12 control outputs known for 3000 ns after reset | make reset-xcheck (release_1_1) | met |
 | scan shift | every chain flushes | 8 of 8 chains (15,041 flops) | make scan-shift on the routed netlist (release_1_1) | met |
@@ -288,23 +285,19 @@ reruns when the content of its inputs or settings changes.
   cone read up to 295.3 ps on the global-route estimate, which repair_design did not take, because
   the global route that repair_design judged ran on upper layers and a later one moved the net to
   M2 and M3 (runs/slew_estimate.rst).
-- Release 1.2 is not signed off. drc on base_1_2b finds five rule classes that stock blocks and
-  release_1_1 do not break (V1.M2.EN.2 32,154, M3.S.6 2,343, M2.S.6 396, V1.S.3 16, M4.S.2 2
-  markers in 120 of 600 windows), at via stacks whose M2 patches the ECO rounds' extraction had
-  dropped; the fix in flow/eco.tcl is not yet run. The base's ECO rounds, final stage and the ECO
-  database must be run again, then each database's whole sign-off run with `--record` and then
-  with `--release` (runs/base_1_2b.rst, GDS and Sign-off).
-- Shift-mode hold at FF in base_1_2b's sign-off run is +8.0 ps, under the +10 ps that release 1.2
-  asks of the base (functional hold +14.0 ps and setup +18.6 ps meet theirs). The path is a scan
-  input's; the flow's shift-mode session places its input delay's reference 9.1 ps later than
-  sign-off does, so its rounds read +17.0 ps on it (runs/base_1_2b.rst). The next attempt takes
-  that reference as sign-off does, or gives port paths that much more margin.
-- The ECO database's timing, power, IR, routing and rtl checks have not run in sign-off: its run
-  was stopped by the out-of-memory killer. Its project checks passed when run one by one (make's -o
-  is not passed to the sub-make of `make signoff`, which then rebuilds from the stage whose inputs
-  changed; run each check target directly with the same -o instead).
-- The bypass route changed the wires of 34 untouched nets (the neighbours released around a
-  violation with the grid, and the owner of a bare pin), and base_1_2b's rounds 6 and 34.
+- Release 1.2 is not signed off. base_1_2c's sign-off run failed routing alone (22 markers of the
+  router's checker beside patches that the ECO route did not show the router); the fix (2069596)
+  is tested by run patchfix but the base's ECO rounds, final stage and the ECO database must be
+  built again with it, then each database's whole sign-off run with `--record` and then with
+  `--release` (runs/base_1_2c.rst).
+- The ECO database (run eco_1_2c) fails lvs on one short and routing on 33 markers. Its bypass
+  route held the same shapes without patches, so the same cause is likely, but the fix was not
+  tested on it; the bypass route runs again with the fix once the base is built again.
+- make's -o is not passed to the sub-make of `make signoff`, which then rebuilds from the stage
+  whose inputs changed; for a database restarted from a kept stage, run `signoff-run` and each
+  check target directly with the same -o options.
+- base_1_2c's rounds changed the wires of 6 and 30 untouched nets (neighbours released around a
+  violation with the grid, and the owner of a bare pin), the bypass route 29.
 - The global-route slew margin of 30% does not cover the worst ratio of extraction to estimate on
   release_1_1 (2.17 on a scan-enable pin, 69 of 229 pins above 240 ps beyond the 1.43 that 30%
   covers; runs/slew_estimate.rst). release_1_1 passed because those pins had low estimates;
