@@ -19,3 +19,23 @@ tnr,setup_slack_ns,0.015493
 tnr,synth_cells,81529
 tnr,timed_endpoints,64267
 tnr,wire_length_um,561963
+tnr-base,bench_idle_end_ns,49275
+tnr-base,bench_idle_start_ns,45275
+tnr-base,bench_load_end_ns,43247
+tnr-base,bench_load_start_ns,3247
+tnr-base,bench_resident_latency_cycles,24
+tnr-base,bench_resident_samples_per_cycle,4
+tnr-base,bench_samples_per_cycle,3.533
+tnr-base,cell_area_um2,13517
+tnr-base,core_area_um2,55996.3
+tnr-base,die_area_um2,58101.4
+tnr-base,excepted_endpoints,3362
+tnr-base,exceptions,10
+tnr-base,hold_slack_ns,0.014007
+tnr-base,max_delays_ns,1
+tnr-base,period_ns,1
+tnr-base,power_mw,82.1599
+tnr-base,setup_slack_ns,0.019629
+tnr-base,synth_cells,81529
+tnr-base,timed_endpoints,64519
+tnr-base,wire_length_um,563256
