@@ -348,8 +348,13 @@ typical-only views and are estimates.
        which the flow's shift rounds timed against another reference). Run base_1_2c, with the
        shift rounds on sign-off's reference (runs/base_1_2c.rst): +14.0 ps at FF in both modes in
        its sign-off run, so the margin is met there; the bypass on it (run eco_1_2c): +10.4 ps
-       (func) and +9.8 ps (shift) after its route, in the flow's extraction. Neither database is
-       signed off (routing open, runs/base_1_2c.rst).
+       (func) and +9.8 ps (shift) after its route, in the flow's extraction; both sign-off runs
+       failed routing (runs/base_1_2c.rst). Run base_1_2d, whose ECO route shows the router the
+       held nets' patches (runs/base_1_2d.rst): +14.0 ps at FF in both modes in its sign-off run
+       with --record, which gave SIGNOFF PASS; the bypass on it (run eco_1_2d): +10.4 ps (func) and
+       +9.8 ps (shift) after its route, and the same in its sign-off run with --record, which gave
+       SIGNOFF PASS too (runs/eco_1_2d.rst). The base's +10 ps is met in both modes in sign-off;
+       the ECO spent 3.6 and 4.2 ps of it. Neither database has a --release run yet.
    * - E5
      - Setting ECO_REPAIR = 1 after the base is signed off makes a clean rebuild differ from the
        signed-off base, and an ECO variant that inherits it adds cells that fail base_layers.
@@ -361,7 +366,8 @@ typical-only views and are estimates.
        run from an empty build/ at the final commit. The ECO's [frozen] check on base_1_2b's
        database: 4 of 4 with base_layers kept (run eco_1_2's sign-off run); on trial_base the
        routed patch passed it too (run eco_bypass_trial3); on base_1_2c's: 4 of 4 with base_layers kept (run eco_1_2c's sign-off run, which failed
-       routing and lvs).
+       routing and lvs); on base_1_2d's: 4 of 4 with
+       base_layers kept and 0 changes, no except entry (run eco_1_2d's sign-off run, SIGNOFF PASS).
    * - B1
      - hold_write_addr is the write side of the 12-beat hold buffer, which takes a sub-block's
        beats before its SAD is summed. Its lead over the lookups is 0, 1 or 2 sub-blocks, depending

@@ -39,3 +39,23 @@ tnr-base,setup_slack_ns,0.019629
 tnr-base,synth_cells,81529
 tnr-base,timed_endpoints,64519
 tnr-base,wire_length_um,563256
+tnr-eco,bench_idle_end_ns,49275
+tnr-eco,bench_idle_start_ns,45275
+tnr-eco,bench_load_end_ns,43247
+tnr-eco,bench_load_start_ns,3247
+tnr-eco,bench_resident_latency_cycles,24
+tnr-eco,bench_resident_samples_per_cycle,4
+tnr-eco,bench_samples_per_cycle,3.533
+tnr-eco,cell_area_um2,13517
+tnr-eco,core_area_um2,55996.3
+tnr-eco,die_area_um2,58101.4
+tnr-eco,excepted_endpoints,3362
+tnr-eco,exceptions,10
+tnr-eco,hold_slack_ns,0.009818
+tnr-eco,max_delays_ns,1
+tnr-eco,period_ns,1
+tnr-eco,power_mw,82.1723
+tnr-eco,setup_slack_ns,0.020513
+tnr-eco,synth_cells,81467
+tnr-eco,timed_endpoints,64531
+tnr-eco,wire_length_um,565574

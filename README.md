@@ -27,60 +27,57 @@ Release 1.2 makes the block ready for late changes and carries one in: a per-str
   sources in build/base, which `make base-source` makes from rtl/, tb/ and model/ with
   eco/bypass.patch taken back out, so a checkout without history rebuilds it. Its sign-off
   configuration is the variant base (`signoff run signoff/tnr.toml -D variant=base`). Its database
-  is run base_1_2b's (runs/base_1_2b.rst).
+  is run base_1_2d's (runs/base_1_2d.rst).
 - The ECO database: base_1_2's final database with the bypass carried in by spare cells and metal
-  alone (run eco_1_2, runs/eco_1_2.rst). Its sign-off configuration is the variant eco (the
+  alone (run eco_1_2d, runs/eco_1_2d.rst). Its sign-off configuration is the variant eco (the
   default), whose design is release 1.2's RTL in rtl/ and whose [frozen] table keeps base_1_2's base
   layers, pins, pin order and outline.
 
-Neither database is signed off yet. Run base_1_2c (runs/base_1_2c.rst) took base_1_2's routed
-database through the ECO rounds again at e3733ab, with two fixes since base_1_2b: each repair
-session takes its parasitics from an extraction session of its own, so the router's patches stay in
-the database (169,659 patch rectangles in the final DEF; base_1_2b's rounds had dropped them, and
-its drc failed at the bare via stacks), and the shift-mode rounds judge port paths against the
-reference that sign-off takes (the fast corner alone, the parasitics read first and scan enable free
-from the start; the rounds of base_1_2b read +17.0 ps on scan_in[3] where sign-off read +8.0 ps).
-Its sign-off run (``--record``) passed 27 checks, drc (0 violations) and lvs (7 of 7) among them,
-and failed routing alone: 22 markers of the router's checker (corner spacing and end-of-line
-keep-out on M2 and M4) at 13 places, all inside the ECO rounds' router areas. The ECO route showed
-the router each held net as special wires copied from its path shapes, which leave out the router's
-patches, so new wires were placed against patches that the router did not see. 2069596 adds the
-patches, decoded from each held wire (flow/eco_route.tcl, eco_wire_rects). Run patchfix
-(runs/base_1_2c.rst, Run patchfix) routed the 27 signal nets of those markers again on base_1_2c's
-database with it: 3 router passes in 26 minutes at 6 threads (7.9 GB), where the router now found
-and mended 3 violations beside held patches, and sign-off's routing check on the result passed with
-0 markers. Run eco_1_2c (runs/eco_1_2c.rst) carried the bypass onto base_1_2c's final database; its
-sign-off run passed 27 checks, frozen (base layers kept, no except entry) and equiv (6 of 6) among
-them, and failed routing (base_1_2c's 22 markers and 11 more along the bypass route) and lvs (one
-short on M4, which the router's checker also reports). Both databases must be built again from
-base_1_2's routed database with 2069596 (the ECO rounds, about 85 minutes, the final stage, then the
-ECO variant, about 45 minutes) and signed off with ``--record`` and then ``--release``.
+Run base_1_2d (runs/base_1_2d.rst) took base_1_2's routed database through the ECO rounds again at
+f785d9f, whose ECO route shows the router each held net's patches as well as its path shapes
+(2069596; base_1_2c's sign-off run had failed routing alone, on 22 markers beside patches that the
+router had not seen, runs/base_1_2c.rst). Each round's route took at most 28.8 minutes and 9.2 GB
+at 8 threads with 0 violations, and the router now found and cleared a violation beside a held
+patch where base_1_2c's first marker stood. Its sign-off run with `--record` gave **SIGNOFF PASS**
+(28 checks passed, routing with 0 markers, drc with 0 violations, lvs 7 of 7), and every project
+check passed on its final database. No `--release` run of it has been made: two sign-off runs
+side by side do not fit the machine's 47 GB (the ECO database's record run, started beside it, was
+stopped by the out-of-memory killer), and one run takes about 115 minutes.
 
-The base's room for an ECO, from base_1_2c's sign-off run: functional setup +18.6 ps at SS
+Run eco_1_2d (runs/eco_1_2d.rst) carried the bypass onto base_1_2d's final database with the same
+patch (50 spares, 105 nets, no cell added); its route took 31.1 minutes and 10.2 GB at 8 threads
+with 0 violations, and changed the wires of 28 of 97,335 untouched nets. Its sign-off run with
+`--record` gave **SIGNOFF PASS** (29 checks passed: frozen 4 of 4 with base_layers kept and no
+except entry, equiv 6 of 6 against release 1.2's resynthesised RTL, rtl 6 of 6, routing with 0
+markers, lvs 7 of 7, drc with 0 violations), and every project check passed on the ECO database,
+the view check on hand-off views rebuilt from it.
+
+The base's room for an ECO, from base_1_2d's sign-off run: functional setup +19.6 ps at SS
 (release 1.1: +15.5 ps), hold at FF +14.0 ps in both modes (release 1.2 asks at least +10 ps).
 
-Release 1.2's figures so far: base_1_2c is commit e3733ab for the ECO rounds (restarted from run
-base_1_2's routed database of b3cabfe) and its sign-off run; eco_1_2c is the same commit. None is
-signed off.
+Release 1.2's figures: base_1_2d is commit f785d9f for the ECO rounds (restarted from run
+base_1_2's routed database of b3cabfe) and its sign-off run; eco_1_2d is the same commit. Earlier
+runs' figures are in runs/base_1_2c.rst and runs/eco_1_2c.rst.
 
-| target | specification | base_1_2c | eco_1_2c | source | state |
+| target | specification | base_1_2d | eco_1_2d | source | state |
 |---|---|---|---|---|---|
-| setup, func, SS / TT / FF | >= 0; base >= +15.5 ps at SS | +18.6 / +152.9 / +213.3 ps | +19.7 / +153.7 / +214.4 ps | sign-off slack | met |
+| sign-off verdict | SIGNOFF PASS with --record, then --release | SIGNOFF PASS, 28 checks (--record); --release not run | SIGNOFF PASS, 29 checks (--record); --release not run | signoff run | record passed on both; --release open |
+| setup, func, SS / TT / FF | >= 0; base >= +15.5 ps at SS | +19.6 / +153.2 / +213.3 ps | +20.5 / +154.3 / +213.6 ps | sign-off slack | met |
 | hold, func, SS / TT / FF | >= 0; base >= +10 ps at FF | +30.0 / +19.6 / +14.0 ps | +30.1 / +19.7 / +10.4 ps | sign-off slack | met |
-| hold, shift, SS / TT / FF | >= 0; base >= +10 ps at FF | +30.0 / +19.6 / +14.0 ps; removal +57.3 / +32.5 / +17.0 ps | +30.1 / +19.7 / +9.8 ps; removal +58.2 / +33.1 / +17.4 ps | sign-off slack | met |
+| hold, shift, SS / TT / FF | >= 0; base >= +10 ps at FF | +30.0 / +19.6 / +14.0 ps; removal +58.4 / +32.5 / +17.0 ps | +30.1 / +19.7 / +9.8 ps; removal +58.2 / +33.0 / +17.3 ps | sign-off slack | met |
 | slew, capacitance | Liberty limits | no pin over (worst slew 301.8 of 320 ps at FF) | no pin over (worst slew 301.8 of 320 ps at FF) | sign-off electrical | met |
 | power at full load | reported | 82.16 mW at TT (macros 43.29, clock 11.38, leakage 1.94 mW) | 82.17 mW at TT (macros 43.29, clock 11.39, leakage 1.94 mW) | sign-off power | estimate |
 | static IR drop | <= 3% per rail | VDD 2.01% (14.1 mV), VSS 2.24% (15.7 mV) | VDD 2.01% (14.1 mV), VSS 2.24% (15.7 mV) | sign-off ir | met, estimate |
-| drc; lvs | no class beyond a stock block's; pass | 0 violations; 7 of 7 | 0 violations; 6 of 7 (1 short on M4) | sign-off drc, lvs | met (base); lvs open (ECO) |
-| routing (router checker) | no marker | 22 markers at 13 places (ECO routes beside held patches) | 33 markers and 1 short (the base's 22, 11 along the bypass route) | sign-off routing | open |
+| drc; lvs | no class beyond a stock block's; pass | 0 violations; 7 of 7 | 0 violations; 7 of 7 | sign-off drc, lvs | met |
+| routing (router checker) | no marker | 0 violations, 0 shorts, 0 opens | 0 violations, 0 shorts, 0 opens | sign-off routing | met |
 | core_clk insertion, SS / FF | <= 350 ps | 314.6 / 197.5 ps | 314.7 / 197.6 ps | make clock-figures | met |
-| core_clk skew, SS / FF; gate spread | <= 80 ps; <= 20 ps | 45.2 / 32.7 ps; 0.3 ps | 45.2 / 32.7 ps; 0.3 ps | make clock-figures | met |
+| core_clk skew, SS / FF; gate spread | <= 80 ps; <= 20 ps | 45.2 / 32.7 ps; 0.3 ps | 45.3 / 32.7 ps; 0.3 ps | make clock-figures | met |
 | scan shift; reset four-state | every chain; no unknown | 8 of 8 chains; 12 outputs known | 8 of 8 chains; 12 outputs known | make scan-shift, reset-xcheck | met |
 | utilization; SLVT share | 52% at floorplan; <= 35% | 55.0% routed; 1.1% | 55.0%; 1.1% | make utilization, slvt-share | met |
-| idle power | <= 15% of full load | 6.71% (5.257 of 78.327 mW) | 6.71% (5.257 of 78.337 mW) | make idle-power | met, estimate |
+| idle power | <= 15% of full load | 6.71% (5.257 of 78.327 mW) | 6.71% (5.257 of 78.337 mW) | make idle-power | met |
 | enable rule; hand-off views | <= 3 gates; view check | FC 2, BL 2, WB 1, RC 2; 22 of 22 | FC 2, BL 2, WB 1, RC 2; 22 of 22 | make enable-rule, view-check | met |
-| spares | about 1%, each kept in place | 1,120 in 56 clusters, all unchanged to the final database | 50 used | make spare-table (doc/spare_table.rst) | met (base) |
-| frozen base layers; equiv | kept; pass | n/a; 6 of 6 | 4 of 4, no except; 6 of 6 | sign-off frozen, equiv | met |
+| spares | about 1%, each kept in place | 1,120 in 56 clusters, all unchanged to the final database | 50 used (6 flops, 44 gates) | make spare-table (doc/spare_table.rst); eco/bypass_stage.tcl | met |
+| frozen base layers; equiv | kept; pass | n/a; 6 of 6 | 4 of 4 (0 changes), no except; 6 of 6 | sign-off frozen, equiv | met |
 | cells, die | <= 58,150 um2 | 104,257 cells, die 58,101 um2 | 104,257 cells, the same die | flow final report | met |
 
 rtl/, tb/ and model/ hold release 1.2. The RTL adds six flops (the four BYPASS bits in ring control,
@@ -157,8 +154,8 @@ of which passed (runs/release_1_1.rst). The RTL is the frozen RTL 8240d16 with o
 proved equal by `make equiv-ring-control`. Release 1.0 (commit d8cdfb6, run release_1_0) failed
 sign-off on one slew miss at FF; release 1.1 differs from it only in the global-route stage's slew
 margin. The table gives release_1_1's figures; the release 1.2 work after c17c54e (spares, ECO
-rounds, the bypass) has no signed-off figure yet (Release 1.2 above, runs/base_1_2c.rst and
-runs/eco_1_2c.rst). SRAM paths and SRAM power rest on
+rounds, the bypass) is in Release 1.2 above (runs/base_1_2d.rst and runs/eco_1_2d.rst), whose
+two databases have SIGNOFF PASS from `--record` runs and no `--release` run yet. SRAM paths and SRAM power rest on
 typical-only views (derated 10% for timing), so those figures are estimates.
 
 | target | specification | measured | source | state |
@@ -285,19 +282,14 @@ reruns when the content of its inputs or settings changes.
   cone read up to 295.3 ps on the global-route estimate, which repair_design did not take, because
   the global route that repair_design judged ran on upper layers and a later one moved the net to
   M2 and M3 (runs/slew_estimate.rst).
-- Release 1.2 is not signed off. base_1_2c's sign-off run failed routing alone (22 markers of the
-  router's checker beside patches that the ECO route did not show the router); the fix (2069596)
-  is tested by run patchfix but the base's ECO rounds, final stage and the ECO database must be
-  built again with it, then each database's whole sign-off run with `--record` and then with
-  `--release` (runs/base_1_2c.rst).
-- The ECO database (run eco_1_2c) fails lvs on one short and routing on 33 markers. Its bypass
-  route held the same shapes without patches, so the same cause is likely, but the fix was not
-  tested on it; the bypass route runs again with the fix once the base is built again.
+- Release 1.2 is not signed off with `--release`. base_1_2d has SIGNOFF PASS from its
+  `--record` run; eco_1_2d has SIGNOFF PASS from its `--record` run too. Each database still needs its `--release` run (about 115 minutes
+  each, one at a time: two sign-off runs side by side exceed the machine's 47 GB, runs/base_1_2d.rst).
 - make's -o is not passed to the sub-make of `make signoff`, which then rebuilds from the stage
   whose inputs changed; for a database restarted from a kept stage, run `signoff-run` and each
   check target directly with the same -o options.
-- base_1_2c's rounds changed the wires of 6 and 30 untouched nets (neighbours released around a
-  violation with the grid, and the owner of a bare pin), the bypass route 29.
+- base_1_2d's rounds changed the wires of 6 and 29 untouched nets (neighbours released around a
+  violation, and the owner of a bare pin), the bypass route 28.
 - The global-route slew margin of 30% does not cover the worst ratio of extraction to estimate on
   release_1_1 (2.17 on a scan-enable pin, 69 of 229 pins above 240 ps beyond the 1.43 that 30%
   covers; runs/slew_estimate.rst). release_1_1 passed because those pins had low estimates;
