@@ -8,8 +8,9 @@ f785d9f and ``make -o build/tnr/7_route.odb final THREADS=8 ROUTE_THREADS=11`` s
 on 2026-12-27. The one change since base_1_2c that touches the base is 2069596: the ECO route shows
 the router each held net's patches as well as its path shapes (runs/base_1_2c.rst, Sign-off and
 Run patchfix). Synthesis to detailed route are in runs/base_1_2.rst; a clean checkout of f785d9f
-rebuilds the same 7_route.odb (the files changed since b3cabfe touch the ECO rounds and the ECO
-variant only). The RTL is release 1.1's, from build/base. SRAM timing and power rest on
+should rebuild the same 7_route.odb: the files changed since b3cabfe touch only the stages after
+detailed route (the ECO rounds, the GDS) and the ECO variant, as read from the diff; no clean
+rebuild was run. The RTL is release 1.1's, from build/base. SRAM timing and power rest on
 typical-only views, so the figures that involve them are estimates.
 
 ECO rounds

@@ -282,9 +282,13 @@ reruns when the content of its inputs or settings changes.
   cone read up to 295.3 ps on the global-route estimate, which repair_design did not take, because
   the global route that repair_design judged ran on upper layers and a later one moved the net to
   M2 and M3 (runs/slew_estimate.rst).
-- Release 1.2 is not signed off with `--release`. base_1_2d has SIGNOFF PASS from its
-  `--record` run; eco_1_2d has SIGNOFF PASS from its `--record` run too. Each database still needs its `--release` run (about 115 minutes
-  each, one at a time: two sign-off runs side by side exceed the machine's 47 GB, runs/base_1_2d.rst).
+- Release 1.2 is not signed off with `--release`. base_1_2d and eco_1_2d each have SIGNOFF PASS
+  from a `--record` run; each still needs its `--release` run (about 115 minutes each, one at a
+  time: two sign-off runs side by side exceed the machine's 47 GB, runs/base_1_2d.rst).
+- No clean `make signoff` from an empty build/ has run at f785d9f or later: base_1_2d went on from
+  base_1_2's routed database of b3cabfe. That the files changed since b3cabfe touch only the stages
+  after detailed route (the ECO rounds, the GDS) and the ECO variant was read from the diff, not
+  shown by a rebuild.
 - make's -o is not passed to the sub-make of `make signoff`, which then rebuilds from the stage
   whose inputs changed; for a database restarted from a kept stage, run `signoff-run` and each
   check target directly with the same -o options.
