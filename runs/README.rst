@@ -267,8 +267,12 @@ Records:
 * ``base_1_2d.rst``: the base's ECO rounds again from base_1_2's routed database at f785d9f, with
   the held nets' patches shown to the router (2069596): each round's route under 29 minutes and
   9.2 GB at 8 threads; sign-off with ``--record``: SIGNOFF PASS (28 checks), functional setup
-  +19.6 ps at SS, hold +14.0 ps at FF in both modes; every project check passed. Its picture is the
+  +19.6 ps at SS, hold +14.0 ps at FF in both modes; every project check passed; sign-off with
+  ``--release`` at c81780b: SIGNOFF PASS (29 checks, record 22 of 22). Its picture is the
   final layout, ``base_1_2d.png``.
 * ``eco_1_2d.rst``: the filter bypass on base_1_2d's final database by spares and metal only (50
   spares, 105 nets, route 31.1 minutes at 8 threads, 10.2 GB, 0 violations), its sign-off run and
   project checks. Its picture is the final layout, ``eco_1_2d.png``.
+* ``clean_1_2.rst``: a clean clone of c81780b rebuilt synthesis to global route, each database
+  equal byte for byte to base_1_2d's; detailed route and later stages not rebuilt. No picture: its
+  placement is base_1_2's.

@@ -9,8 +9,10 @@ on 2026-12-27. The one change since base_1_2c that touches the base is 2069596: 
 the router each held net's patches as well as its path shapes (runs/base_1_2c.rst, Sign-off and
 Run patchfix). Synthesis to detailed route are in runs/base_1_2.rst; a clean checkout of f785d9f
 should rebuild the same 7_route.odb: the files changed since b3cabfe touch only the stages after
-detailed route (the ECO rounds, the GDS) and the ECO variant, as read from the diff; no clean
-rebuild was run. The RTL is release 1.1's, from build/base. SRAM timing and power rest on
+detailed route (the ECO rounds, the GDS) and the ECO variant, as read from the diff. At c81780b,
+every stage's input hash (the Makefile's stage hashes, base and ECO variants) equals the one stored
+in this clone when the stage ran, and run clean_1_2 (runs/clean_1_2.rst), a clean clone of c81780b,
+rebuilt synthesis to global route byte for byte equal to this clone's databases. The RTL is release 1.1's, from build/base. SRAM timing and power rest on
 typical-only views, so the figures that involve them are estimates.
 
 ECO rounds
@@ -167,6 +169,16 @@ FC 2, BL 2, WB 1, RC 2 gates; view-check 22 of 22 on the views rebuilt from this
 spare-table 1,120 spares in 56 clusters unchanged from placement to the final database
 (doc/spare_table.rst).
 
-No ``--release`` run of this database was made in this session: a second sign-off run beside
-another does not fit the machine's 47 GB (above), and the ECO database's record run took the
-remaining time.
+Release run
+===========
+
+``make -o build/tnr/7_route.odb signoff-run SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8
+SIGNOFF_OUT=build/signoff/tnr_release`` in the same clone, moved to c81780b (which changes only
+documents and run records after f785d9f; every stage's input hash read equal to the one stored when
+the stage ran, so make ran no stage), 20:17 to 22:06 UTC on 2026-12-27, the only sign-off run on
+the machine (run clean_1_2's stages up to global route ran beside it at 8 threads):
+**SIGNOFF PASS**, tnr-base, 29 checks passed; frozen, antenna, rebuilt, levels and faults not
+applicable. The checks that passed are those of the record run above, and record (22 of 22 items:
+the run's main figures against the tnr-base rows of runs/signoff.csv). Of the run's 111 figures in
+report.json, every one equals the record run's but the RTL simulation's time (18.6 s, now
+19.5 s), so the table above holds for this run too.
