@@ -354,7 +354,8 @@ typical-only views and are estimates.
        with --record, which gave SIGNOFF PASS; the bypass on it (run eco_1_2d): +10.4 ps (func) and
        +9.8 ps (shift) after its route, and the same in its sign-off run with --record, which gave
        SIGNOFF PASS too (runs/eco_1_2d.rst). The base's +10 ps is met in both modes in sign-off;
-       the ECO spent 3.6 and 4.2 ps of it. Neither database has a --release run yet.
+       the ECO spent 3.6 and 4.2 ps of it. The --release runs of both databases (c81780b) gave
+       SIGNOFF PASS with every figure equal to the record runs', these hold figures among them.
    * - E5
      - Setting ECO_REPAIR = 1 after the base is signed off makes a clean rebuild differ from the
        signed-off base, and an ECO variant that inherits it adds cells that fail base_layers.
@@ -363,7 +364,10 @@ typical-only views and are estimates.
        and the ECO variant runs with the repair rounds off.
      - ECO_REPAIR = 1 and the margins were settled on trial_base's routed database (run
        eco_trial, runs/eco_route.rst) before the base run. The base's clean rebuild: not yet
-       run from an empty build/ at the final commit. The ECO's [frozen] check on base_1_2b's
+       run from an empty build/ at the final commit as one make signoff; run clean_1_2, a clean
+       clone of c81780b, rebuilt synthesis to global route byte for byte equal to base_1_2d's
+       databases (runs/clean_1_2.rst), and the later stages' input hashes read equal to those
+       stored when base_1_2d's stages ran. The ECO's [frozen] check on base_1_2b's
        database: 4 of 4 with base_layers kept (run eco_1_2's sign-off run); on trial_base the
        routed patch passed it too (run eco_bypass_trial3); on base_1_2c's: 4 of 4 with base_layers kept (run eco_1_2c's sign-off run, which failed
        routing and lvs); on base_1_2d's: 4 of 4 with

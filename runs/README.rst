@@ -271,8 +271,9 @@ Records:
   ``--release`` at c81780b: SIGNOFF PASS (29 checks, record 22 of 22). Its picture is the
   final layout, ``base_1_2d.png``.
 * ``eco_1_2d.rst``: the filter bypass on base_1_2d's final database by spares and metal only (50
-  spares, 105 nets, route 31.1 minutes at 8 threads, 10.2 GB, 0 violations), its sign-off run and
-  project checks. Its picture is the final layout, ``eco_1_2d.png``.
+  spares, 105 nets, route 31.1 minutes at 8 threads, 10.2 GB, 0 violations), its sign-off runs
+  (``--record``: SIGNOFF PASS, 29 checks; ``--release`` at c81780b: SIGNOFF PASS, 30 checks, record
+  22 of 22) and project checks. Its picture is the final layout, ``eco_1_2d.png``.
 * ``clean_1_2.rst``: a clean clone of c81780b rebuilt synthesis to global route, each database
   equal byte for byte to base_1_2d's; detailed route and later stages not rebuilt. No picture: its
   placement is base_1_2's.

@@ -146,4 +146,16 @@ spread 0.3 ps, scan_clk in shift 373.1 / 224.1 ps; utilization 55.0%; SLVT share
 6.71% (5.257 mW idle against 78.337 mW at full load, TT); enable-rule FC 2, BL 2, WB 1, RC 2 gates;
 view-check 22 of 22 on the hand-off views rebuilt from the ECO database.
 
-No ``--release`` run of this database was made in this session (runs/base_1_2d.rst, Sign-off).
+Release run
+===========
+
+``make VARIANT=eco -o eco-base signoff-run SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8
+SIGNOFF_OUT=build/signoff/tnr_eco_release`` in the same clone at c81780b (the ECO variant's stage
+hashes, .synth.sha, .bypass.sha and .final.sha, read equal to the stored ones, so make ran no
+stage), 22:06 to 23:23 UTC on 2026-12-27, after the base's release run and alone:
+**SIGNOFF PASS**, tnr-eco, 30 checks passed; antenna, rebuilt, levels and faults not applicable.
+The checks that passed are those of the record run above (frozen 4 of 4 with base_layers kept,
+equiv 6 of 6, rtl 6 of 6, routing, lvs 7 of 7, drc among them), and record (22 of 22 items: the
+run's main figures against the tnr-eco rows of runs/signoff.csv). Of the run's 116 figures in
+report.json, every one equals the record run's but the RTL simulation's time (20.2 s, now 24.3 s),
+so the tables above hold for this run too.

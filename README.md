@@ -40,9 +40,10 @@ router had not seen, runs/base_1_2c.rst). Each round's route took at most 28.8 m
 at 8 threads with 0 violations, and the router now found and cleared a violation beside a held
 patch where base_1_2c's first marker stood. Its sign-off run with `--record` gave **SIGNOFF PASS**
 (28 checks passed, routing with 0 markers, drc with 0 violations, lvs 7 of 7), and every project
-check passed on its final database. No `--release` run of it has been made: two sign-off runs
-side by side do not fit the machine's 47 GB (the ECO database's record run, started beside it, was
-stopped by the out-of-memory killer), and one run takes about 115 minutes.
+check passed on its final database. Its sign-off run with `--release` (at c81780b, which changes
+documents only after f785d9f, so make rebuilt no stage) gave **SIGNOFF PASS** too: 29 checks
+passed, record among them (22 of 22 items against the tnr-base rows of runs/signoff.csv), with
+every figure equal to the record run's.
 
 Run eco_1_2d (runs/eco_1_2d.rst) carried the bypass onto base_1_2d's final database with the same
 patch (50 spares, 105 nets, no cell added); its route took 31.1 minutes and 10.2 GB at 8 threads
@@ -50,18 +51,24 @@ with 0 violations, and changed the wires of 28 of 97,335 untouched nets. Its sig
 `--record` gave **SIGNOFF PASS** (29 checks passed: frozen 4 of 4 with base_layers kept and no
 except entry, equiv 6 of 6 against release 1.2's resynthesised RTL, rtl 6 of 6, routing with 0
 markers, lvs 7 of 7, drc with 0 violations), and every project check passed on the ECO database,
-the view check on hand-off views rebuilt from it.
+the view check on hand-off views rebuilt from it. Its sign-off run with `--release` (c81780b) gave
+**SIGNOFF PASS**: 30 checks passed, frozen and record (22 of 22 against the tnr-eco rows) among
+them, every figure equal to the record run's. Release 1.2 is therefore signed off on both
+databases, with `--record` and with `--release`; the two runs of each database ran one at a time,
+since two sign-off runs of this design side by side exceed the machine's 47 GB.
 
 The base's room for an ECO, from base_1_2d's sign-off run: functional setup +19.6 ps at SS
 (release 1.1: +15.5 ps), hold at FF +14.0 ps in both modes (release 1.2 asks at least +10 ps).
 
 Release 1.2's figures: base_1_2d is commit f785d9f for the ECO rounds (restarted from run
-base_1_2's routed database of b3cabfe) and its sign-off run; eco_1_2d is the same commit. Earlier
+base_1_2's routed database of b3cabfe) and its `--record` sign-off run; eco_1_2d is the same commit;
+both `--release` runs are c81780b on the same databases. Run clean_1_2 (runs/clean_1_2.rst), a clean
+clone of c81780b, rebuilt synthesis to global route byte for byte equal to base_1_2d's databases. Earlier
 runs' figures are in runs/base_1_2c.rst and runs/eco_1_2c.rst.
 
 | target | specification | base_1_2d | eco_1_2d | source | state |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS with --record, then --release | SIGNOFF PASS, 28 checks (--record); --release not run | SIGNOFF PASS, 29 checks (--record); --release not run | signoff run | record passed on both; --release open |
+| sign-off verdict | SIGNOFF PASS with --record, then --release | SIGNOFF PASS, 28 checks (--record); SIGNOFF PASS, 29 checks (--release, record 22 of 22) | SIGNOFF PASS, 29 checks (--record); SIGNOFF PASS, 30 checks (--release, record 22 of 22) | signoff run | met |
 | setup, func, SS / TT / FF | >= 0; base >= +15.5 ps at SS | +19.6 / +153.2 / +213.3 ps | +20.5 / +154.3 / +213.6 ps | sign-off slack | met |
 | hold, func, SS / TT / FF | >= 0; base >= +10 ps at FF | +30.0 / +19.6 / +14.0 ps | +30.1 / +19.7 / +10.4 ps | sign-off slack | met |
 | hold, shift, SS / TT / FF | >= 0; base >= +10 ps at FF | +30.0 / +19.6 / +14.0 ps; removal +58.4 / +32.5 / +17.0 ps | +30.1 / +19.7 / +9.8 ps; removal +58.2 / +33.0 / +17.3 ps | sign-off slack | met |
@@ -155,7 +162,7 @@ proved equal by `make equiv-ring-control`. Release 1.0 (commit d8cdfb6, run rele
 sign-off on one slew miss at FF; release 1.1 differs from it only in the global-route stage's slew
 margin. The table gives release_1_1's figures; the release 1.2 work after c17c54e (spares, ECO
 rounds, the bypass) is in Release 1.2 above (runs/base_1_2d.rst and runs/eco_1_2d.rst), whose
-two databases have SIGNOFF PASS from `--record` runs and no `--release` run yet. SRAM paths and SRAM power rest on
+two databases have SIGNOFF PASS from `--record` and from `--release` runs. SRAM paths and SRAM power rest on
 typical-only views (derated 10% for timing), so those figures are estimates.
 
 | target | specification | measured | source | state |
@@ -277,18 +284,19 @@ reruns when the content of its inputs or settings changes.
 
 ## Open items
 
-- Nothing is pending: signoff/pending is empty and release_1_1's sign-off verdict is SIGNOFF PASS.
+- Nothing is pending: signoff/pending is empty; release_1_1's sign-off verdict is SIGNOFF PASS, and
+  release 1.2's is SIGNOFF PASS on both databases (base_1_2d, eco_1_2d) with `--record` and with
+  `--release`.
 - release_1_1's worst slew is 307.2 ps, 12.8 ps under the limit; 19 pins in u_ref_reader's ref_row1
   cone read up to 295.3 ps on the global-route estimate, which repair_design did not take, because
   the global route that repair_design judged ran on upper layers and a later one moved the net to
   M2 and M3 (runs/slew_estimate.rst).
-- Release 1.2 is not signed off with `--release`. base_1_2d and eco_1_2d each have SIGNOFF PASS
-  from a `--record` run; each still needs its `--release` run (about 115 minutes each, one at a
-  time: two sign-off runs side by side exceed the machine's 47 GB, runs/base_1_2d.rst).
-- No clean `make signoff` from an empty build/ has run at f785d9f or later: base_1_2d went on from
-  base_1_2's routed database of b3cabfe. That the files changed since b3cabfe touch only the stages
-  after detailed route (the ECO rounds, the GDS) and the ECO variant was read from the diff, not
-  shown by a rebuild.
+- No single `make signoff` from an empty build/ has run at f785d9f or later: base_1_2d went on from
+  base_1_2's routed database of b3cabfe, and its sign-off runs were `make signoff-run` with the
+  project checks run one by one. Run clean_1_2, a clean clone of c81780b, rebuilt synthesis to
+  global route byte for byte equal to base_1_2d's databases; detailed route, the ECO rounds, the
+  final stage and the ECO variant were not rebuilt from it, and rest on their input hashes, which
+  read equal at c81780b to those stored when base_1_2d's and eco_1_2d's stages ran.
 - make's -o is not passed to the sub-make of `make signoff`, which then rebuilds from the stage
   whose inputs changed; for a database restarted from a kept stage, run `signoff-run` and each
   check target directly with the same -o options.
