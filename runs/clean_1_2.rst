@@ -10,8 +10,9 @@ database rested on reading the diff.
 The clone was made with ``git clone`` of c81780b into an empty folder, with build/ a link to an
 empty folder, and ``make THREADS=8 ROUTE_THREADS=11 build/tnr/6_grt.odb`` ran from 20:17 UTC on
 2026-12-27, beside base_1_2d's release sign-off run (the machine's memory holds one sign-off run and
-these stages, whose peak was 3.1 GB; it does not hold the detailed route's 37.8 GB beside a
-sign-off run).
+these stages, whose peak was 3.1 GB). ``make THREADS=8 ROUTE_THREADS=11 build/tnr/7_route.odb``
+followed at 23:24 UTC, once both release sign-off runs had ended, since the detailed route's
+38 GB does not fit beside a sign-off run.
 
 Stages
 ======
@@ -55,9 +56,16 @@ Stages
      - 176 s (reports 554 s and 320 s)
      - 3.1 GB
      - 6_grt.odb equal
+   * - 7_route (11 threads)
+     - 5,711 s (the router's own count 87.2 minutes)
+     - 37.9 GB
+     - 7_route.odb equal; the router's violation count after each step and iteration equal to
+       base_1_2's (29,614, 4,958, 3,672, 131, 6, 0)
 
 Every stage hash that the Makefile wrote in this clone (.synth.sha to .grt.sha) equals the one in
-base_1_2d's clone, and the files compared with ``cmp`` are equal byte for byte.
+base_1_2d's clone (.synth.sha to .route.sha), and the files compared with ``cmp`` are equal byte
+for byte: a clean checkout of c81780b builds base_1_2's routed database, from which base_1_2d's
+ECO rounds started.
 
 In base_1_2d's clone at c81780b the stage hashes of every later stage (route, the four ECO rounds,
 final, views; the ECO variant's synthesis, bypass patch and final) were computed again from the
@@ -67,7 +75,9 @@ for the release sign-off runs.
 Not run
 =======
 
-Detailed route (6,267 s and 37.8 GB at 11 threads in base_1_2), the ECO rounds, the final stage and
-the ECO variant were not rebuilt from this clone, and no sign-off ran on it. That a clean checkout
-gives the same routed database rests on the equal inputs above and on the router repeating its
-result at a fixed thread count.
+The ECO rounds, the final stage and the ECO variant were not rebuilt from this clone (about 75
+minutes of rounds and 10 of final stage, then the ECO variant's 45 minutes), and no sign-off ran on
+it. That a clean checkout gives base_1_2d's and eco_1_2d's final databases rests on the equal
+routed database above, on those stages' input hashes, which read equal at c81780b to the stored
+ones, and on the flow repeating its result at a fixed thread count, as every stage compared here
+did.
