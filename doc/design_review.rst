@@ -365,8 +365,8 @@ typical-only views and are estimates.
      - ECO_REPAIR = 1 and the margins were settled on trial_base's routed database (run
        eco_trial, runs/eco_route.rst) before the base run. The base's clean rebuild: not yet
        run from an empty build/ at the final commit as one make signoff; run clean_1_2, a clean
-       clone of c81780b, rebuilt synthesis to detailed route byte for byte equal to base_1_2d's
-       databases, 7_route.odb included (runs/clean_1_2.rst), and the later stages' input hashes
+       clone of c81780b, rebuilt synthesis to the first functional ECO round byte for byte equal
+       to base_1_2d's databases (runs/clean_1_2.rst), and the later stages' input hashes
        read equal to those stored when base_1_2d's stages ran. The ECO's [frozen] check on base_1_2b's
        database: 4 of 4 with base_layers kept (run eco_1_2's sign-off run); on trial_base the
        routed patch passed it too (run eco_bypass_trial3); on base_1_2c's: 4 of 4 with base_layers kept (run eco_1_2c's sign-off run, which failed

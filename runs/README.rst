@@ -274,6 +274,6 @@ Records:
   spares, 105 nets, route 31.1 minutes at 8 threads, 10.2 GB, 0 violations), its sign-off runs
   (``--record``: SIGNOFF PASS, 29 checks; ``--release`` at c81780b: SIGNOFF PASS, 30 checks, record
   22 of 22) and project checks. Its picture is the final layout, ``eco_1_2d.png``.
-* ``clean_1_2.rst``: a clean clone of c81780b rebuilt synthesis to detailed route, each database
-  equal byte for byte to base_1_2d's (7_route.odb included); the ECO rounds and later stages not
-  rebuilt. No picture: its databases are base_1_2's.
+* ``clean_1_2.rst``: a clean clone of c81780b rebuilt synthesis to the first functional ECO
+  round, each database equal byte for byte to base_1_2d's (7_route.odb and 7_eco_func1.odb
+  included); the later rounds and stages not rebuilt. No picture: its databases are base_1_2's.

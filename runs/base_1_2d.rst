@@ -12,8 +12,8 @@ should rebuild the same 7_route.odb: the files changed since b3cabfe touch only 
 detailed route (the ECO rounds, the GDS) and the ECO variant, as read from the diff. At c81780b,
 every stage's input hash (the Makefile's stage hashes, base and ECO variants) equals the one stored
 in this clone when the stage ran, and run clean_1_2 (runs/clean_1_2.rst), a clean clone of c81780b,
-rebuilt synthesis to detailed route byte for byte equal to this clone's databases, 7_route.odb
-among them. The RTL is release 1.1's, from build/base. SRAM timing and power rest on
+rebuilt synthesis, detailed route and the first functional ECO round byte for byte equal to this
+clone's databases. The RTL is release 1.1's, from build/base. SRAM timing and power rest on
 typical-only views, so the figures that involve them are estimates.
 
 ECO rounds

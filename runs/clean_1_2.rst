@@ -12,7 +12,8 @@ empty folder, and ``make THREADS=8 ROUTE_THREADS=11 build/tnr/6_grt.odb`` ran fr
 2026-12-27, beside base_1_2d's release sign-off run (the machine's memory holds one sign-off run and
 these stages, whose peak was 3.1 GB). ``make THREADS=8 ROUTE_THREADS=11 build/tnr/7_route.odb``
 followed at 23:24 UTC, once both release sign-off runs had ended, since the detailed route's
-38 GB does not fit beside a sign-off run.
+38 GB does not fit beside a sign-off run, and ``make THREADS=8 ROUTE_THREADS=11
+build/tnr/7_eco_func1.odb`` at 00:59 UTC, the first functional ECO round.
 
 Stages
 ======
@@ -61,11 +62,16 @@ Stages
      - 37.9 GB
      - 7_route.odb equal; the router's violation count after each step and iteration equal to
        base_1_2's (29,614, 4,958, 3,672, 131, 6, 0)
+   * - 7_eco_func1, first functional ECO round: repair, then route at 8 threads
+     - 471 s and 1,594 s
+     - 6.1 GB and 8.5 GB
+     - 7_eco_func1.odb equal to base_1_2d's first round's, as are its repair database and its list
+       of held wires
 
-Every stage hash that the Makefile wrote in this clone (.synth.sha to .grt.sha) equals the one in
-base_1_2d's clone (.synth.sha to .route.sha), and the files compared with ``cmp`` are equal byte
-for byte: a clean checkout of c81780b builds base_1_2's routed database, from which base_1_2d's
-ECO rounds started.
+Every stage hash that the Makefile wrote in this clone (.synth.sha to .eco_func1.sha) equals the
+one in base_1_2d's clone, and the files compared with ``cmp`` are equal byte for byte: a clean
+checkout of c81780b builds base_1_2's routed database, from which base_1_2d's ECO rounds started,
+and base_1_2d's first round.
 
 In base_1_2d's clone at c81780b the stage hashes of every later stage (route, the four ECO rounds,
 final, views; the ECO variant's synthesis, bypass patch and final) were computed again from the
@@ -75,9 +81,9 @@ for the release sign-off runs.
 Not run
 =======
 
-The ECO rounds, the final stage and the ECO variant were not rebuilt from this clone (about 75
-minutes of rounds and 10 of final stage, then the ECO variant's 45 minutes), and no sign-off ran on
-it. That a clean checkout gives base_1_2d's and eco_1_2d's final databases rests on the equal
-routed database above, on those stages' input hashes, which read equal at c81780b to the stored
+The three later ECO rounds, the final stage and the ECO variant were not rebuilt from this clone
+(about 40 minutes of rounds and 10 of final stage, then the ECO variant's 45 minutes), and no
+sign-off ran on it. That a clean checkout gives base_1_2d's and eco_1_2d's final databases rests
+on the equal databases above, on those stages' input hashes, which read equal at c81780b to the stored
 ones, and on the flow repeating its result at a fixed thread count, as every stage compared here
 did.

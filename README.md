@@ -63,8 +63,8 @@ The base's room for an ECO, from base_1_2d's sign-off run: functional setup +19.
 Release 1.2's figures: base_1_2d is commit f785d9f for the ECO rounds (restarted from run
 base_1_2's routed database of b3cabfe) and its `--record` sign-off run; eco_1_2d is the same commit;
 both `--release` runs are c81780b on the same databases. Run clean_1_2 (runs/clean_1_2.rst), a clean
-clone of c81780b, rebuilt synthesis to detailed route byte for byte equal to base_1_2d's databases,
-base_1_2's routed database included. Earlier
+clone of c81780b, rebuilt synthesis, detailed route and the first functional ECO round byte for byte
+equal to base_1_2d's databases. Earlier
 runs' figures are in runs/base_1_2c.rst and runs/eco_1_2c.rst.
 
 | target | specification | base_1_2d | eco_1_2d | source | state |
@@ -295,9 +295,9 @@ reruns when the content of its inputs or settings changes.
 - No single `make signoff` from an empty build/ has run at f785d9f or later: base_1_2d went on from
   base_1_2's routed database of b3cabfe, and its sign-off runs were `make signoff-run` with the
   project checks run one by one. Run clean_1_2, a clean clone of c81780b, rebuilt synthesis to
-  detailed route byte for byte equal to base_1_2d's databases (7_route.odb included); the ECO
-  rounds, the final stage and the ECO variant were not rebuilt from it, and rest on their input
-  hashes, which read equal at c81780b to those stored when base_1_2d's and eco_1_2d's stages ran.
+  the first functional ECO round byte for byte equal to base_1_2d's databases (7_route.odb and
+  7_eco_func1.odb included); the three later rounds, the final stage and the ECO variant were not
+  rebuilt from it, and rest on their input hashes, which read equal at c81780b to those stored when base_1_2d's and eco_1_2d's stages ran.
 - make's -o is not passed to the sub-make of `make signoff`, which then rebuilds from the stage
   whose inputs changed; for a database restarted from a kept stage, run `signoff-run` and each
   check target directly with the same -o options.
