@@ -3,21 +3,6 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-# VARIANTS
-# base: release 1.2's base layout, built from the RTL with the bypass patch taken out (build/tnr).
-# eco: the filter bypass carried onto the base's routed database by spare cells and metal only
-# (eco/eco.mk, build/tnr_eco); its synthesis netlist is rtl/ resynthesised.
-export VARIANT ?= base
-export ECO_BASE_DIR ?= build/tnr
-ifeq ($(VARIANT),eco)
-export BUILD_DIR ?= build/tnr_eco
-export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-# The scan chains are the base's: the patch adds none and moves no flop.
-SCAN_CHAINS ?= $(ECO_BASE_DIR)/reports/4_scan_chains.rpt
-else ifneq ($(VARIANT),base)
-$(error VARIANT must be base or eco, not $(VARIANT))
-endif
-
 include flow/settings.mk
 
 export BUILD_DIR ?= build/tnr$(if $(filter-out 4,$(LANES)),_lanes$(LANES))
@@ -94,38 +79,15 @@ define run_step
 @cat $(LOGS)/$(1).time
 endef
 
-.PHONY: all base-source eco-patch synth floorplan pdn scan place cts shift grt route eco final signoff signoff-run signoff-checks views model clean \
+.PHONY: all synth floorplan pdn scan place cts shift grt route eco final signoff signoff-run signoff-checks views model clean \
   check-floorplan check-floorplan-fault ci-function ci-early FORCE
 
 all: place
 
-# BASE SOURCE
-# The base's RTL, bench and model: release 1.2's with the bypass patch taken out. The copy is made
-# again whenever a source or the patch is newer, and the synthesis hash then sees only content.
-ECO_PATCH := eco/bypass.patch
-BASE_INPUTS := $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv model/*.py)
-
-base-source: $(BASE_SOURCE)/.made
-
-$(BASE_SOURCE)/.made: $(BASE_INPUTS)
-	rm -rf $(BASE_SOURCE)
-	mkdir -p $(BASE_SOURCE)
-	cp -r rtl tb model $(BASE_SOURCE)/
-	patch -R -p1 -s -d $(BASE_SOURCE) < $(ECO_PATCH)
-	touch $@
-
-$(filter $(BASE_SOURCE)/%,$(RTL_FILES)): $(BASE_SOURCE)/.made ;
-
-# The patch is written from the base commit's sources; a checkout without history uses the committed one.
-eco-patch:
-	@test -n "$(BASE_COMMIT)" || { echo "eco-patch: give BASE_COMMIT, the commit of the base sources"; exit 1; }
-	{ echo "Filter bypass of release 1.2: the change from the base RTL, bench and model to release 1.2's. Written by make eco-patch; make base-source takes it back out of a copy."; \
-	  git diff $(BASE_COMMIT) -- rtl tb model; } > $(ECO_PATCH)
-
 # SYNTHESIS
 synth: $(BUILD_DIR)/1_synth.v
 
-$(BUILD_DIR)/.synth.sha: FORCE $(filter $(BASE_SOURCE)/%,$(RTL_FILES))
+$(BUILD_DIR)/.synth.sha: FORCE
 	$(call stage_hash,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/.synth.sha
@@ -242,13 +204,10 @@ $(BUILD_DIR)/7_eco_shift1.odb: $(BUILD_DIR)/.eco_shift1.sha
 $(BUILD_DIR)/.eco_shift.sha: FORCE $(BUILD_DIR)/7_eco_shift1.odb
 	$(call stage_hash,$(BUILD_DIR)/7_eco_shift1.odb $(ECO_INPUTS),$(ECO_SETTINGS))
 
-# The ECO variant's 7_eco.odb is the base's routed database with the bypass (eco/eco.mk).
-ifeq ($(VARIANT),base)
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/.eco_shift.sha
 	$(call run_step,7_eco_shift,env ECO_PHASE=repair ECO_MODE=shift ECO_DIRECT_HOLD=1 ECO_INPUT=7_eco_shift1 ECO_STAGE=7_eco $(OPENROAD) flow/eco.tcl)
 	$(call run_step,7_eco_shift_route,env ECO_PHASE=route ECO_MODE=shift ECO_INPUT=7_eco_shift1 ECO_STAGE=7_eco $(ECO_ROUTER) flow/eco.tcl)
 	$(call run_step,7_eco_shift_report,env ECO_PHASE=report ECO_MODE=shift ECO_INPUT=7_eco_shift1 ECO_STAGE=7_eco $(OPENROAD) flow/eco.tcl)
-endif
 
 # FILL, OUTPUTS AND GDS
 final: $(BUILD_DIR)/6_final.gds
@@ -292,23 +251,20 @@ SIGNOFF_OUT ?= build/signoff/$(notdir $(BUILD_DIR))
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := scan-shift reset-xcheck clock-figures utilization slvt-share idle-power enable-rule view-check \
-  $(if $(filter base,$(VARIANT)),spare-table)
+  spare-table
 # The spare table names the run that built the database.
 export SPARE_TABLE_RUN ?= $(notdir $(BUILD_DIR))
 
 signoff: signoff-run signoff-checks
 
-# Each database is the variant of the sign-off configuration of the same name. The ECO variant's
-# synthesis netlist is release 1.2's RTL resynthesised.
-signoff-run: $(BUILD_DIR)/6_final.gds $(if $(filter eco,$(VARIANT)),$(BUILD_DIR)/1_synth.v)
-	signoff run signoff/tnr.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+signoff-run: $(BUILD_DIR)/6_final.gds
+	signoff run signoff/tnr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 signoff-checks: $(BUILD_DIR)/6_final.gds
 	$(MAKE) -j 1 --no-print-directory -k $(SIGNOFF_CHECKS)
 
 # PROJECT CHECKS
 -include scripts/*.mk
-include eco/eco.mk
 
 # CHECKS
 check-floorplan: $(BUILD_DIR)/4_place.odb
@@ -331,7 +287,7 @@ ci-function:
 	signoff run signoff/tnr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 ci-early: $(BUILD_DIR)/4_place.odb
-	signoff run signoff/tnr.toml -D variant=base --early $(BUILD_DIR)/4_place.odb -j $(THREADS) --out build/signoff/early
+	signoff run signoff/tnr.toml --early $(BUILD_DIR)/4_place.odb -j $(THREADS) --out build/signoff/early
 
 # MODELS
 model:

@@ -10,10 +10,7 @@ export TOP ?= tnr_top
 export MACRO_MASTERS ?= fakeram_256x128 fakeram7_64x28
 
 # SYNTHESIS
-# rtl/ holds release 1.2, with the filter bypass. The base layout is built from a copy under
-# build/base with eco/bypass.patch taken back out (make base-source).
-export BASE_SOURCE ?= build/base
-export RTL_FILES ?= $(addprefix $(BASE_SOURCE)/,$(sort $(wildcard rtl/*.sv)))
+export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 export LANES ?= 4
 export SYNTH_VT ?= LVT RVT SLVT            # the first flavour gives the flops and tie cells
 export SYNTH_CORNER ?= SS

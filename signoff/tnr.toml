@@ -1,11 +1,12 @@
-# Release 1.2 has two databases: the base (variant base, built from the RTL with the bypass patch
-# taken out) and the metal-only ECO that adds the bypass (variant eco).
-include = ["signoff/tnr.limits.toml", "signoff/power_sources.toml", "signoff/tnr_$variant.toml"]
-name = "tnr-$variant"
+include = ["signoff/tnr.limits.toml", "signoff/power_sources.toml"]
+name = "tnr"
 patience = 4
+design = "design.json"
 
-[vars]
-variant = "eco"
+[files]
+synth = "build/tnr/1_synth.v"
+odb = "build/tnr/6_final.odb"
+gds = "build/tnr/6_final.gds"
 
 # MODES
 [[mode]]
