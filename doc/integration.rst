@@ -176,7 +176,8 @@ What the SoC must guarantee
   let a frame start reuse a ring slot that older blocks still read or write.
 * 256 x W x H <= 2^(SHIFT - 1) for every stream, and all four slots of every stream below 2^40.
 * GEOMETRY changed only while all streams are idle, and BASE and SHIFT only while their stream is
-  idle.
+  idle. After a change of BASE or SHIFT, the stream's FRAME register is written before its next
+  frame start.
 * After a core reset, and after a write of a stream's FRAME register, the first descriptor of the
   stream has frame_start set.
 * A descriptor never waits for a pixel beat of its own block or a later block to be accepted.

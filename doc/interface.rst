@@ -411,9 +411,10 @@ Descriptors
   early, and the new frame has no reference. A frame must not contain more than W x H blocks.
 * The first descriptor of each stream after a core reset, or after a write of its FRAME register,
   must have frame_start set.
-* Descriptors run ahead of the pixels, and the pixels of blocks come in descriptor order. The beats
-  of a block are accepted only after its descriptor. The descriptor of a block must not wait for a
-  beat of that block or of a later block to be accepted, because the two would deadlock.
+* The pixels of blocks come in descriptor order, and descriptors normally run ahead of them. A
+  source may offer a block's beats before its descriptor. Up to two of them are then accepted and
+  held until the descriptor arrives. The descriptor of a block must not wait for a beat of that
+  block or of a later block to be accepted, because the two would deadlock.
 
 Function
 ========
@@ -453,12 +454,17 @@ block, and its frame still counts as a reference for the next frame.
 Latency and rate
 ----------------
 
-When the beats of a sub-block are accepted on four consecutive cycles and pix_out_ready stays high,
-each of these beats leaves at pix_out at most 40 core cycles after the cycle in which it was
-accepted. With all reference tiles resident and pix_out_ready high, the block accepts one beat
-a cycle. pix_in_ready drops while the block's reference tiles are being fetched, while the
-output is held back, and for single cycles in which a fill write takes a data macro that a beat
-needs.
+When the beats of a sub-block are accepted on four consecutive cycles, each of them leaves at
+pix_out at most 40 core cycles after the cycle in which it was accepted, provided that:
+
+* pix_out_ready stays high from the cycle in which the first is accepted until the last leaves
+* from 300 ns before the first is accepted until the last leaves, the AXI write channel keeps pace,
+  which means that AWREADY and WREADY are high whenever AWVALID and WVALID are, fewer than 16 writes
+  are outstanding, and no write waits more than 500 ns for its B response
+
+With all reference tiles resident and pix_out_ready high, the block accepts one beat a cycle.
+pix_in_ready drops while the block's reference tiles are being fetched, while the output is held
+back, and for single cycles in which a fill write takes a data macro that a beat needs.
 
 Each accepted beat leaves once, in order. The only exception is a core reset, which loses all
 blocks in flight.
@@ -554,8 +560,10 @@ Bandwidth cap
 Each stream has a token bucket B of 14 bits, full (16383) after reset. In each core cycle a read of
 stream s may issue only when B >= 4096, and it takes 4096. Then B = min(B + RATE, 16383). RATE = 255
 is about one R beat a cycle and caps nothing in practice. On average a stream reads at most
-16 x RATE / 4096 beats per core cycle, after a first run of at most four reads. The AR FIFO can
-delay reads, so at the port the count over a window can exceed the cap by its depth.
+16 x RATE / 4096 beats per core cycle, after a first run of at most four reads. The tokens are
+taken when a read issues inside the block, and up to six issued reads can wait between the bucket
+and the AXI pins (one in the fetch engine's AR register, four in the AR FIFO and one offered on AR).
+At the port the number of reads of a stream over a window can therefore exceed the cap by six.
 
 Frame ring
 ==========
@@ -720,7 +728,8 @@ Registers
      - 17
      - RO
      - 0
-     - The frame before the current one was complete
+     - The current frame has had W x H blocks, or a FRAME write with HAVE = 1 declared it
+       complete
    * - 0x100 + 4i
      - WEIGHT[i]
      - 6:0
@@ -732,8 +741,9 @@ The register values after reset are 0x008700F0 for GEOMETRY, s for BASE_HI[s], 0
 STREAM_CFG[s] and 0x0000FFFF for FRAME[s]. Bits not in the table read 0 and ignore writes, and so do
 addresses not in the table. The read-only bits of STATUS show the state at the time of the read.
 
-* STATUS bits 0 and 1 are cleared by writing 1. An error that arrives in the same cycle as the clear
-  leaves the bit set.
+* STATUS bits 0 and 1 are cleared by writing 1. An error whose R beat or B response is transferred
+  before the edge that raised reg_req for the clear is cleared by it, one transferred after reg_ack
+  rose for the clear leaves the bit set, and one in between may do either.
 * A write of FRAME[s] loads F and HAVE. With HAVE = 1 it also declares the current frame complete,
   so the next frame start of the stream reads slot F mod 4. The stream must be idle (below).
 * VALID_CMD may be written only while its stream is idle. A write while busy is held, and its
@@ -741,7 +751,9 @@ addresses not in the table. The read-only bits of STATUS show the state at the t
 * GEOMETRY may change only while all streams are idle, and BASE_LO, BASE_HI, SHIFT and BYPASS only
   while their stream is idle. A write that leaves a field at its value is not a change. A stream is
   idle when all blocks it sent have left pix_out and all its reads and writes have their responses.
-  A change at another time gives undefined data but neither a hang nor an AXI protocol error.
+  After a change of BASE_LO, BASE_HI or SHIFT, FRAME[s] must be written before the stream's next
+  frame start. A change at another time gives undefined data but neither a hang nor an AXI protocol
+  error.
 * A change of BYPASS while its stream is busy affects only that stream's data. The stream switches
   once, at a sub-block boundary, so each sub-block is either filtered or passed whole, and no
   sub-block uses the old value after one has used the new.
@@ -772,9 +784,10 @@ reg_req is high, and reg_ack and reg_rdata are driven from reg_clk flops. The re
 on reg_clk alone, with the external delays given in the integration notes.
 
 reg_ack rises at the 2nd, 3rd or 4th reg_clk edge after the edge that raised reg_req, and falls at
-the 2nd, 3rd or 4th edge after the edge that lowered reg_req. No register access waits for traffic.
-The only exceptions are a VALID_CMD write while busy and accesses that overlap a core reset
-(below).
+the 2nd, 3rd or 4th edge after the edge that lowered reg_req. For an access raised before the reg
+reset synchronizer has released, the edges are counted from the second edge after reg_rst_n rises.
+No register access waits for traffic. The only exceptions are a VALID_CMD write while busy and
+accesses that overlap a core reset (below).
 
 Where requests meet
 ===================
@@ -822,8 +835,8 @@ Where requests meet
    * - Two frame starts of one stream close together
      - The second waits inside the block until the validity clear and the cache drop of the first
        are done, so only timing changes.
-   * - STATUS clear and a new error in one cycle
-     - The bit stays set.
+   * - STATUS clear and a new error close together
+     - As given for STATUS under Registers.
    * - A register write during traffic
      - As given for each register under Registers.
    * - R beats of several IDs interleaved, B responses out of order
@@ -850,7 +863,7 @@ hold of mv_ready and pix_in_ready by fab_rst_n, which the core sees through a tw
    * - fab_rst_n
      - axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready low. pix_in_ready and mv_ready low
        after at most three core_clk edges.
-     - Registers except HAVE, frame counters, blocks in flight (passed through)
+     - Registers except HAVE, frame counters, validity bits, blocks in flight (passed through)
    * - reg_rst_n
      - reg_ack low
      - Everything except the pending access
@@ -876,8 +889,10 @@ frame size), F = 0xFFFF and HAVE = 0 for all streams, and each stream must resta
 start. Its first frame passes through.
 
 A register access that overlaps a core reset may take effect before the reset (a write is then lost
-with the register file), after it, or both. reg_ack rises for it at least once, and may fall before
-reg_req falls if the access was performed just before the reset.
+with the register file), after it, or both. An access raised after core_rst_n rises but before the
+last response to a burst outstanding at the reset has arrived also overlaps the reset, and is
+performed after it. reg_ack rises for it at least once, and may fall before reg_req falls if the
+access was performed just before the reset.
 
 Fab reset alone
 ---------------
@@ -885,7 +900,7 @@ Fab reset alone
 The fab side of the AXI bridge and both halves of each bridge FIFO reset. Any burst in flight is
 abandoned, and the fabric is taken to be reset with the port. STATUS bit 12 is set while the fab side
 is in reset. The core side resets the cache, the miss table and the write table, and keeps the
-registers.
+registers and the validity bits. A running VALID_CMD finishes.
 
 * Each block whose descriptor was accepted before the reset and that has not yet left pix_out
   still leaves, with each of its beats either the filtered value or the input.
@@ -894,8 +909,9 @@ registers.
   or beat taken then may be treated as before or after the reset. From then on the readies stay low
   while the fab side is in reset and for a few core cycles after. pix_out may pause.
 * HAVE is cleared for all streams. Let frame m be the last frame of a stream whose frame start was
-  accepted at mv before the reset. The rest of frame m passes through, frame m + 1 passes through,
-  and frame m + 2 uses frame m + 1 as usual.
+  accepted at mv before the reset. The rest of frame m passes through. Frame m + 1 passes through,
+  unless FRAME[s] is written after the reset, which sets the reference as Registers describes.
+  Frame m + 2 uses frame m + 1 as usual.
 * The frame start of frame m can still be queued inside the block at the reset. In that case frame
   m + 1 uses frame m as its reference instead. A testbench must accept both outcomes.
 * The synchronized fab reset wakes the fetch-and-cache, write-back and ring-control regions, so the
@@ -955,7 +971,8 @@ After a reset
 
 A transfer may be offered in the first cycle after any release, and the block takes it as soon as
 its ready rises. With mv_valid high, mv_ready rises within 16 core cycles of the later of the release
-and the last response to a burst that was outstanding at the reset.
+and the last response to a burst that was outstanding at the reset, after a core reset and after a
+fab reset when no block was in flight.
 
 The resets may be asserted and released in any order and overlap in any way. Each rule above applies
 while its reset is asserted, and a core reset that overlaps a fab reset loses everything, as a core

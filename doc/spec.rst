@@ -16,8 +16,8 @@ Data flow
 =========
 
 A block is 16x16 luma, 8x8 Cb and 8x8 Cr, 384 samples in 96 beats of 4 samples. For each block a
-descriptor arrives on the motion-vector port ahead of the pixels. It carries the stream, a frame
-start flag and a quarter-sample vector. The block follows this path:
+descriptor arrives on the motion-vector port, normally ahead of the pixels. It carries the stream, a
+frame start flag and a quarter-sample vector. The block follows this path:
 
 * ``prefetch`` maps the vector to the 2x2 luma and 2x2 chroma tiles that the block reads, looks each
   tile up once in the tag macros, pins it and hands misses to the fetch engine.
@@ -359,7 +359,9 @@ figures) rather than met by trimming function.
 Latency
 -------
 
-A resident sample must leave at most 40 cycles after it enters. The stage budget is:
+A resident sample must leave at most 40 cycles after it enters, under the conditions on
+pix_out_ready and the AXI write channel that the interface specification gives (Latency and rate).
+The stage budget is:
 
 .. list-table::
    :header-rows: 1
