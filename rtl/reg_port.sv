@@ -48,14 +48,16 @@ module reg_port (
   );
 
   // Read data is taken in the edge where the synchronized acknowledge first shows, so reg_rdata is
-  // steady before the acknowledge rises and for as long as it stays high.
+  // steady before the acknowledge rises and for as long as it stays high. The acknowledge rises only
+  // while the forwarded request is still high, so no core acknowledge reaches the pin after the
+  // requester has ended its access.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      ack <= ack_sync;
-      if (ack_sync && !ack)
+      ack <= ack_sync && (request || ack);
+      if (ack_sync && request && !ack)
         reg_rdata <= core_rdata;
     end
   end

@@ -5,6 +5,7 @@ module ring_control (
   input  logic         fab_reset_core,
 
   // REGISTER HANDSHAKE
+  input  logic         reg_rst_n,        // register reset, synchronized to core_clk
   input  logic         reg_req_sync,
   input  logic         reg_we,           // held by the register port while reg_req is high
   input  logic [11:0]  reg_addr,
@@ -160,12 +161,15 @@ module ring_control (
   // REGISTER ACCESS
   // The held request is captured into core flops first, so that only flop-to-flop paths cross
   // from reg_clk. A VALID_CMD write is held without acknowledge while the previous fill runs.
+  // The register reset drops a held access, so that it cannot be acknowledged to a later one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_pending <= 1'b0;
       access_we <= 1'b0;
       reg_index <= '0;
       access_data <= '0;
+    end else if (!reg_rst_n) begin
+      access_pending <= 1'b0;
     end else if (reg_req_sync && !reg_ack_core && !access_pending) begin
       access_pending <= 1'b1;
       access_we <= reg_we;
@@ -206,8 +210,11 @@ module ring_control (
     end
   end
 
+  // The acknowledge and the read data take the register reset, not the core reset. An acknowledge
+  // raised before a core reset stays up with its data, so the register port cannot take a cleared
+  // value and the access is not performed a second time.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reg_rst_n) begin
       reg_ack_core <= 1'b0;
       reg_rdata <= '0;
     end else if (reg_access) begin

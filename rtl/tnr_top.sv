@@ -116,6 +116,7 @@ module tnr_top #(
   logic core_rst_n_sync;
   logic fab_rst_n_sync;
   logic reg_rst_n_sync;
+  logic reg_rst_n_core;
 
   reset_sync u_core_reset (
     .clk       (core_clk_root),
@@ -136,6 +137,14 @@ module tnr_top #(
     .rst_n     (reg_rst_n),
     .test_mode (test_mode),
     .rst_n_out (reg_rst_n_sync)
+  );
+
+  // The core half of the register handshake takes the register reset on core_clk, not the core reset.
+  reset_sync u_reg_reset_at_core (
+    .clk       (core_clk_root),
+    .rst_n     (reg_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (reg_rst_n_core)
   );
 
   // CORE RESET HOLD
@@ -203,7 +212,7 @@ module tnr_top #(
 
   sync_bit u_reg_req_sync (
     .clk   (core_clk_root),
-    .rst_n (core_rst_n_int),
+    .rst_n (reg_rst_n_core),
     .d     (reg_request),
     .q     (reg_req_sync)
   );
@@ -892,6 +901,7 @@ module tnr_top #(
     .clk             (rc_gclk),
     .rst_n           (core_rst_n_int),
     .fab_reset_core  (fab_reset_core),
+    .reg_rst_n       (reg_rst_n_core),
     .reg_req_sync    (reg_req_sync),
     .reg_we          (reg_write),
     .reg_addr        (reg_address),

@@ -54,8 +54,8 @@ reason = "Each reset port is asserted asynchronously and released through its ow
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_axi_bridge.u_ar_fifo.wr_gray", "u_axi_bridge.u_ar_fifo.wr_binary[2]", "u_axi_bridge.u_ar_fifo.rd_gray", "u_axi_bridge.u_ar_fifo.rd_binary[2]", "u_axi_bridge.u_aw_fifo.wr_gray", "u_axi_bridge.u_aw_fifo.rd_gray", "u_axi_bridge.u_aw_fifo.rd_binary[2]", "u_axi_bridge.u_w_fifo.wr_gray", "u_axi_bridge.u_w_fifo.wr_binary[3]", "u_axi_bridge.u_w_fifo.rd_gray", "u_axi_bridge.u_w_fifo.rd_binary[3]", "u_axi_bridge.u_r_fifo.wr_gray", "u_axi_bridge.u_r_fifo.rd_gray", "u_axi_bridge.u_b_fifo.wr_gray", "u_axi_bridge.u_b_fifo.wr_binary[2]", "u_axi_bridge.u_b_fifo.rd_gray", "u_axi_bridge.u_b_fifo.rd_binary[2]", "u_axi_bridge.fab_quiet", "u_reg_port.request", "u_ring_control.reg_ack_core"]
-gated_by = ["core_release", "u_core_reset.stable", "u_fab_reset.stable", "u_reg_reset.stable", "u_axi_bridge.u_ar_fifo.u_rd_other_reset.stable", "u_axi_bridge.u_ar_fifo.u_wr_other_reset.stable"]
-reason = "Gray pointers of the five AXI channel FIFOs (synthesis merges each pointer's top bit with the binary count's, so that register is named too), fab_quiet, the register request and the ring-control acknowledge, each into a two-flop synchronizer. Each synchronizer is cleared synchronously by the reset of its own side, which is the AND of that side's synchronized reset and the other side's reset synchronized to it (flat synthesis merges the five FIFOs' copies of that synchronizer into the ar FIFO's), or by the core release."
+gated_by = ["core_release", "u_core_reset.stable", "u_fab_reset.stable", "u_reg_reset.stable", "u_reg_reset_at_core.stable", "u_axi_bridge.u_ar_fifo.u_rd_other_reset.stable", "u_axi_bridge.u_ar_fifo.u_wr_other_reset.stable"]
+reason = "Gray pointers of the five AXI channel FIFOs (synthesis merges each pointer's top bit with the binary count's, so that register is named too), fab_quiet, the register request and the ring-control acknowledge, each into a two-flop synchronizer. Each synchronizer is cleared synchronously by the reset of its own side, which is the AND of that side's synchronized reset and the other side's reset synchronized to it (flat synthesis merges the five FIFOs' copies of that synchronizer into the ar FIFO's), or by the core release. The register request synchronizer is cleared by the register reset alone, through its own reset synchronizer on core_clk."
 
 [[crossing]]
 scheme = "qualified"
