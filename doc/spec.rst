@@ -228,6 +228,17 @@ A line of slot k can only be filled after the fetch engine has seen its granule 
 only after that granule's write responses, so no line can hold data older than the write. Lines of
 the previous occupant of the slot are dropped at its frame start.
 
+Software can also write a slot itself to provide a reference, and the block does not see those
+writes. VALID_CMD therefore drops the cached lines of its stream and slot as well. The drop raises
+drop_valid as a frame start does, and the command's fill holds until it is loaded. drop_valid also
+wakes FC, because the command can come while FC is stopped. Frame starts wait while drop_valid is
+high, so the next frame of the stream cannot hit an old line.
+
+After a GEOMETRY change, a validity check of a slot that has had no frame start since the change is
+answered as set, because its bits belong to the old granules. A line of such a slot can then be
+filled before its tile is written. Apart from a reference that VALID_CMD has marked, only blocks
+numbered before the change read such a slot, and the interface leaves their data undefined.
+
 Minimum frame size
 ------------------
 

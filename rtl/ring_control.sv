@@ -85,6 +85,8 @@ module ring_control (
   logic [3:0]       frame_done;          // every block of the frame in progress has been numbered
   logic [3:0][7:0]  pos_bx;
   logic [3:0][7:0]  pos_by;
+  logic             geometry_change;     // a GEOMETRY write that moves W or H
+  logic [15:0]      slot_stale;          // index stream*4 + slot, written under an earlier geometry
 
   // CLEAR AND FILL JOBS
   logic [3:0]       clear_active;
@@ -94,6 +96,8 @@ module ring_control (
   logic [1:0]       fill_stream;
   logic [1:0]       fill_slot;
   logic [5:0]       fill_word;
+  logic             fill_drop;           // lines of the fill's stream and slot not yet in the drop register
+  logic             fill_drop_load;
 
   // QUEUED REQUESTS
   logic             check_valid;
@@ -323,10 +327,27 @@ module ring_control (
         have[reg_stream] <= access_data[16];
         frame_done[reg_stream] <= access_data[16];
       end
-      if (fab_reset_core) begin
+      if (fab_reset_core || geometry_change) begin
         have <= '0;
         use_ref <= '0;
       end
+    end
+  end
+
+  // GEOMETRY CHANGE
+  // Tiles and granule bits written under the old W and H do not match the addresses and granules
+  // that readers now compute. The change clears HAVE and use_ref above, as a fab reset does, and
+  // marks every slot until its next frame start. A check of a marked slot is answered as set, so a
+  // block numbered before the change never waits on a bit that nothing will set.
+  assign geometry_change = reg_write && reg_index == 10'd2 && {access_data[23:16], access_data[7:0]} != {cfg_h, cfg_w};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_stale <= '0;
+    end else if (geometry_change) begin
+      slot_stale <= '1;
+    end else if (dq_fire && dq_frame_start) begin
+      slot_stale[fire_index] <= 1'b0;
     end
   end
 
@@ -376,6 +397,10 @@ module ring_control (
   end
 
   // LINE DROP
+  // VALID_CMD also drops the cached lines of its stream and slot, because software has written new
+  // tiles there that the block never saw. A frame start takes the drop register first.
+  assign fill_drop_load = fill_drop && (!drop_valid || drop_ready);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_valid <= 1'b0;
@@ -385,6 +410,10 @@ module ring_control (
       drop_valid <= 1'b1;
       drop_stream <= dq_stream;
       drop_slot <= dq_wslot;
+    end else if (fill_drop_load) begin
+      drop_valid <= 1'b1;
+      drop_stream <= fill_stream;
+      drop_slot <= fill_slot;
     end else if (drop_ready) begin
       drop_valid <= 1'b0;
     end
@@ -439,17 +468,23 @@ module ring_control (
   end
 
   // FILL JOB
+  // The fill holds at its first word until its drop is loaded, so that fill_active, fill_stream and
+  // fill_slot stay in place for the drop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_active <= 1'b0;
+      fill_drop <= 1'b0;
       fill_stream <= '0;
       fill_slot <= '0;
       fill_word <= '0;
     end else if (reg_write && reg_index == 10'd3) begin
       fill_active <= 1'b1;
+      fill_drop <= 1'b1;
       fill_stream <= access_data[1:0];
       fill_slot <= access_data[3:2];
       fill_word <= '0;
+    end else if (fill_drop) begin
+      fill_drop <= !fill_drop_load || (dq_fire && dq_frame_start);
     end else if (pair_job_grant[fill_stream[1]] && !pair_job_clear[fill_stream[1]]) begin
       fill_word <= fill_word + 6'd1;
       if (fill_word == 6'd63) begin
@@ -531,14 +566,15 @@ module ring_control (
 
   // CHECK RESPONSE
   // Checks leave the single queue one at a time and both pairs have the same latency, so the
-  // responses come back in request order.
+  // responses come back in request order. The fetch engine has one check outstanding, so the queue
+  // still holds the stream and slot of the check being answered.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       vr_valid <= 1'b0;
       vr_set <= 1'b0;
     end else begin
       vr_valid <= pair_check_done != 2'b00;
-      vr_set <= pair_check_done[0] ? pair_check_result[0] : pair_check_result[1];
+      vr_set <= (pair_check_done[0] ? pair_check_result[0] : pair_check_result[1]) || slot_stale[{check_stream, check_slot}];
     end
   end
 

@@ -480,7 +480,8 @@ module tnr_top #(
   logic         fc_cache_busy;
   logic         fc_fetch_busy;
 
-  assign fc_busy = fc_prefetch_busy | fc_cache_busy | fc_fetch_busy;
+  // A drop from VALID_CMD can arrive while FC is stopped, so it wakes FC.
+  assign fc_busy = fc_prefetch_busy | fc_cache_busy | fc_fetch_busy | rc_drop_valid;
 
   prefetch u_prefetch (
     .clk            (fc_gclk),
