@@ -579,16 +579,21 @@ stream s:
     F       := F + 1 (mod 2^16)
     write slot = F mod 4, read slot = (F - 1) mod 4
 
-The new frame keeps this use_ref for all its blocks unless a fab reset clears it. At the same time
-the validity bits of the new write slot are cleared and all cached tiles of that stream and slot
-are dropped.
+The new frame keeps this use_ref for all its blocks unless a fab reset or a GEOMETRY write that
+changes W or H clears it. At the same time the validity bits of the new write slot are cleared and
+all cached tiles of that stream and slot are dropped.
+
+A GEOMETRY write that changes W or H also clears HAVE for every stream. The rest of each stream's
+current frame and its next frame then pass through, and the frame after that uses the next frame as
+usual, unless FRAME[s] is written with HAVE = 1 after the GEOMETRY write.
 
 After reset F = 0xFFFF and HAVE = 0, so the first frame is frame 0, written to slot 0 and passed
 through. Frame 1 reads slot 0.
 
 To start from a reference that software provides, the testbench writes it to slot k in the tile
 layout, writes VALID_CMD for the stream and slot k, and writes FRAME[s] with F = k (any value with
-F mod 4 = k) and HAVE = 1. The next frame start then uses slot k as its reference.
+F mod 4 = k) and HAVE = 1. The next frame start then uses slot k as its reference. VALID_CMD drops
+all cached tiles of its stream and slot, so tiles read from the slot before it are read again.
 
 Registers
 =========
@@ -752,7 +757,8 @@ addresses not in the table. The read-only bits of STATUS show the state at the t
   while their stream is idle. A write that leaves a field at its value is not a change. A stream is
   idle when all blocks it sent have left pix_out and all its reads and writes have their responses.
   After a change of BASE_LO, BASE_HI or SHIFT, FRAME[s] must be written before the stream's next
-  frame start. A change at another time gives undefined data but neither a hang nor an AXI protocol
+  frame start. A GEOMETRY write that changes W or H clears HAVE for every stream (Frame ring), so a
+  software reference in the new geometry is set up by VALID_CMD and FRAME[s] after it. A change at another time gives undefined data but neither a hang nor an AXI protocol
   error.
 * A change of BYPASS while its stream is busy affects only that stream's data. The stream switches
   once, at a sub-block boundary, so each sub-block is either filtered or passed whole, and no
@@ -891,8 +897,9 @@ start. Its first frame passes through.
 A register access that overlaps a core reset may take effect before the reset (a write is then lost
 with the register file), after it, or both. An access raised after core_rst_n rises but before the
 last response to a burst outstanding at the reset has arrived also overlaps the reset, and is
-performed after it. reg_ack rises for it at least once, and may fall before reg_req falls if the
-access was performed just before the reset.
+performed after it. reg_ack rises for it once, with read data from the access as performed before
+or after the reset, and falls at the 2nd, 3rd or 4th reg_clk edge after the edge that lowered
+reg_req. The access is never performed again once reg_ack has risen.
 
 Fab reset alone
 ---------------
@@ -963,8 +970,8 @@ by the other's. The pulse must hold the reset for enough edges of the slowest cl
      - 4 x 10 = 40 ns
      - 40 ns
 
-The 40 ns of reg_rst_n also covers the core finishing a dropped access, which takes a few core cycles
-once reg_req is low.
+The register reset also clears the core side of the handshake, through its own synchronizer on
+core_clk, and drops an access held there, so no acknowledge of it follows the release.
 
 After a reset
 -------------

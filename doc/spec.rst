@@ -52,7 +52,7 @@ Apart from the always-on units, each unit sits behind one of four regional clock
    * - ``tile_cache``
      - FC
      - 2 ways x 64 sets of 16x16 tiles, tags, LRU, pins, lookup pipeline, fill buffer of 8 beats,
-       fill write stage, frame-start drop
+       fill write stage, slot drop at a frame start or VALID_CMD
    * - ``fetch_engine``
      - FC
      - 16 miss entries (ARID = entry), per-stream token buckets, validity check, AR issue, R to fill
@@ -280,7 +280,8 @@ Frame start
 -----------
 
 * Ring control holds a frame-start descriptor (dq_ready low) while the stream's validity clear or
-  VALID_CMD is still running, or while any frame-start drop has not yet been taken by FC. Each of
+  VALID_CMD is still running, or while any drop (of a frame start or a VALID_CMD) has not yet been
+  taken by FC. Each of
   these exists once, so a second one would otherwise replace the first.
 * Ring control also holds a frame start of stream s while any earlier block of stream s with the
   same write slot is still in flight, from its descriptor handshake to the validity set of its
