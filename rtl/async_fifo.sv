@@ -3,12 +3,11 @@ module async_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4
 ) (
-  input  logic             test_mode,
-
   // WRITE SIDE
   input  logic             wr_clk,                // may be gated
   input  logic             wr_sync_clk,           // free-running branch of wr_clk
-  input  logic             wr_rst_n,
+  input  logic             wr_reset_late,         // write domain reset, one wr_clk edge late
+  input  logic             wr_peer_reset,         // read domain reset through a synchronizer
   input  logic             wr_valid,
   output logic             wr_ready,
   input  logic [WIDTH-1:0] wr_data,
@@ -16,7 +15,8 @@ module async_fifo #(
   // READ SIDE
   input  logic             rd_clk,                // may be gated
   input  logic             rd_sync_clk,           // free-running branch of rd_clk
-  input  logic             rd_rst_n,
+  input  logic             rd_reset_late,         // read domain reset, one rd_clk edge late
+  input  logic             rd_peer_reset,         // write domain reset through a synchronizer
   output logic             rd_valid,
   input  logic             rd_ready,
   output logic [WIDTH-1:0] rd_data
@@ -25,29 +25,15 @@ module async_fifo #(
   localparam int ADDR = $clog2(DEPTH);
 
   // RESETS
-  // Each half is reset by its own domain and by the other one, so that the pointers always
-  // restart together. Both terms assert asynchronously.
-  logic wr_other_rst_n;
-  logic rd_other_rst_n;
-  logic wr_side_rst_n;
-  logic rd_side_rst_n;
+  // Each half sees both resets only as levels of its own clock: its own reset one edge late, and
+  // the other domain's reset through a synchronizer. No handshake here depends on a reset that
+  // asserts asynchronously, so a word is taken whole or not at all, and a pointer that a reset
+  // clears reaches the other half a full edge after that reset's level.
+  logic wr_clear;
+  logic rd_clear;
 
-  reset_sync u_wr_other_reset (
-    .clk       (wr_sync_clk),
-    .rst_n     (rd_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (wr_other_rst_n)
-  );
-
-  reset_sync u_rd_other_reset (
-    .clk       (rd_sync_clk),
-    .rst_n     (wr_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (rd_other_rst_n)
-  );
-
-  assign wr_side_rst_n = wr_rst_n & wr_other_rst_n;
-  assign rd_side_rst_n = rd_rst_n & rd_other_rst_n;
+  assign wr_clear = wr_reset_late | wr_peer_reset;
+  assign rd_clear = rd_reset_late | rd_peer_reset;
 
   // STORAGE
   logic [WIDTH-1:0] storage [DEPTH];
@@ -62,7 +48,7 @@ module async_fifo #(
   assign wr_binary_next = wr_binary + (ADDR+1)'(wr_push);
 
   always_ff @(posedge wr_clk) begin
-    if (!wr_side_rst_n) begin
+    if (wr_clear) begin
       wr_binary <= '0;
       wr_gray <= '0;
     end else begin
@@ -71,8 +57,10 @@ module async_fifo #(
     end
   end
 
+  // The words clear only on the read domain's reset. After a reset of the write domain they hold
+  // still while the read half can still take them.
   always_ff @(posedge wr_clk) begin
-    if (!wr_side_rst_n) begin
+    if (wr_peer_reset) begin
       for (int i = 0; i < DEPTH; i++) begin
         storage[i] <= '0;
       end
@@ -91,7 +79,7 @@ module async_fifo #(
   assign rd_binary_next = rd_binary + (ADDR+1)'(rd_pop);
 
   always_ff @(posedge rd_clk) begin
-    if (!rd_side_rst_n) begin
+    if (rd_clear) begin
       rd_binary <= '0;
       rd_gray <= '0;
     end else begin
@@ -107,14 +95,14 @@ module async_fifo #(
   for (genvar i = 0; i <= ADDR; i++) begin : g_sync
     sync_bit u_rd_to_wr (
       .clk   (wr_sync_clk),
-      .rst_n (wr_side_rst_n),
+      .rst_n (~wr_clear),
       .d     (rd_gray[i]),
       .q     (rd_gray_at_wr[i])
     );
 
     sync_bit u_wr_to_rd (
       .clk   (rd_sync_clk),
-      .rst_n (rd_side_rst_n),
+      .rst_n (~rd_clear),
       .d     (wr_gray[i]),
       .q     (wr_gray_at_rd[i])
     );
@@ -136,17 +124,17 @@ module async_fifo #(
   // Ready is registered for the port timing. It counts this cycle's push and ignores reads that
   // have not reached the synchronizer yet, so it can only be pessimistic.
   always_ff @(posedge wr_clk) begin
-    if (!wr_side_rst_n) begin
+    if (wr_clear) begin
       wr_ready_flop <= 1'b0;
     end else begin
       wr_ready_flop <= wr_used_next < (ADDR+1)'(DEPTH);
     end
   end
 
-  assign wr_ready = wr_ready_flop & wr_side_rst_n;
+  assign wr_ready = wr_ready_flop & ~wr_clear;
 
   // READ SIDE STATUS
-  assign rd_valid = (rd_gray != wr_gray_at_rd) & rd_side_rst_n;
+  assign rd_valid = (rd_gray != wr_gray_at_rd) & ~rd_clear;
   assign rd_data = storage[rd_binary[ADDR-1:0]];
 
 endmodule

@@ -74,22 +74,47 @@ module axi_bridge (
 );
 
   // CROSS-DOMAIN RESETS
-  logic core_rst_n_at_fab;
+  // Each side acts on the other side's reset only as a level through a two-flop synchronizer.
   logic draining;                                 // core side in reset, seen in fab_clk
+  logic fab_reset_at_core;                        // fab side in reset, seen in core_clk
+  logic core_in_reset;                            // core reset, one core_clk edge late
+  logic fab_in_reset;                             // fab reset, one fab_clk edge late
 
-  reset_sync u_core_reset_at_fab (
-    .clk       (fab_clk),
-    .rst_n     (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n_at_fab)
+  sync_bit u_core_reset_at_fab (
+    .clk   (fab_clk),
+    .rst_n (fab_rst_n),
+    .d     (~core_rst_n),
+    .q     (draining)
   );
 
-  assign draining = ~core_rst_n_at_fab;
+  sync_bit u_fab_reset_at_core (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (~fab_rst_n),
+    .q     (fab_reset_at_core)
+  );
+
+  // own resets, one edge late
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_in_reset <= 1'b1;
+    end else begin
+      core_in_reset <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      fab_in_reset <= 1'b1;
+    end else begin
+      fab_in_reset <= 1'b0;
+    end
+  end
 
   // FABRIC CLOCK GATE
-  // The gated branch carries every fab flop except the FIFO pointer synchronizers, the reset
-  // synchronizers and the two flops at the end, which must see the wake-up conditions. The R and
-  // B FIFOs fill only while a burst is outstanding, so their fab halves need no term of their own.
+  // The gated branch carries every fab flop except the FIFO pointer synchronizers, the cross-domain
+  // reset flops and the two flops at the end, which must see the wake-up conditions. The R and B
+  // FIFOs fill only while a burst is outstanding, so their fab halves need no term of their own.
   logic fab_gclk;
   logic gate_enable;
   logic gate_wanted;
@@ -107,38 +132,40 @@ module axi_bridge (
   logic [43:0]  ar_fifo_data;
 
   async_fifo #(.WIDTH(44), .DEPTH(4)) u_ar_fifo (
-    .test_mode   (test_mode),
-    .wr_clk      (core_clk),
-    .wr_sync_clk (core_clk),
-    .wr_rst_n    (core_rst_n),
-    .wr_valid    (ar_valid),
-    .wr_ready    (ar_ready),
-    .wr_data     ({ar_id, ar_addr}),
-    .rd_clk      (fab_gclk),
-    .rd_sync_clk (fab_clk),
-    .rd_rst_n    (fab_rst_n),
-    .rd_valid    (ar_fifo_valid),
-    .rd_ready    (ar_fifo_pop),
-    .rd_data     (ar_fifo_data)
+    .wr_clk        (core_clk),
+    .wr_sync_clk   (core_clk),
+    .wr_reset_late (core_in_reset),
+    .wr_peer_reset (fab_reset_at_core),
+    .wr_valid      (ar_valid),
+    .wr_ready      (ar_ready),
+    .wr_data       ({ar_id, ar_addr}),
+    .rd_clk        (fab_gclk),
+    .rd_sync_clk   (fab_clk),
+    .rd_reset_late (fab_in_reset),
+    .rd_peer_reset (draining),
+    .rd_valid      (ar_fifo_valid),
+    .rd_ready      (ar_fifo_pop),
+    .rd_data       (ar_fifo_data)
   );
 
   logic         r_fifo_push;
   logic         r_fifo_space;
 
   async_fifo #(.WIDTH(135), .DEPTH(8)) u_r_fifo (
-    .test_mode   (test_mode),
-    .wr_clk      (fab_gclk),
-    .wr_sync_clk (fab_clk),
-    .wr_rst_n    (fab_rst_n),
-    .wr_valid    (r_fifo_push),
-    .wr_ready    (r_fifo_space),
-    .wr_data     ({axi_rid, axi_rdata, axi_rresp, axi_rlast}),
-    .rd_clk      (core_clk),
-    .rd_sync_clk (core_clk),
-    .rd_rst_n    (core_rst_n),
-    .rd_valid    (r_valid),
-    .rd_ready    (r_ready),
-    .rd_data     ({r_id, r_data, r_resp, r_last})
+    .wr_clk        (fab_gclk),
+    .wr_sync_clk   (fab_clk),
+    .wr_reset_late (fab_in_reset),
+    .wr_peer_reset (draining),
+    .wr_valid      (r_fifo_push),
+    .wr_ready      (r_fifo_space),
+    .wr_data       ({axi_rid, axi_rdata, axi_rresp, axi_rlast}),
+    .rd_clk        (core_clk),
+    .rd_sync_clk   (core_clk),
+    .rd_reset_late (core_in_reset),
+    .rd_peer_reset (fab_reset_at_core),
+    .rd_valid      (r_valid),
+    .rd_ready      (r_ready),
+    .rd_data       ({r_id, r_data, r_resp, r_last})
   );
 
   logic         aw_fifo_valid;
@@ -146,19 +173,20 @@ module axi_bridge (
   logic [51:0]  aw_fifo_data;
 
   async_fifo #(.WIDTH(52), .DEPTH(4)) u_aw_fifo (
-    .test_mode   (test_mode),
-    .wr_clk      (core_clk),
-    .wr_sync_clk (core_clk),
-    .wr_rst_n    (core_rst_n),
-    .wr_valid    (aw_valid),
-    .wr_ready    (aw_ready),
-    .wr_data     ({aw_id, aw_addr, aw_len}),
-    .rd_clk      (fab_gclk),
-    .rd_sync_clk (fab_clk),
-    .rd_rst_n    (fab_rst_n),
-    .rd_valid    (aw_fifo_valid),
-    .rd_ready    (aw_fifo_pop),
-    .rd_data     (aw_fifo_data)
+    .wr_clk        (core_clk),
+    .wr_sync_clk   (core_clk),
+    .wr_reset_late (core_in_reset),
+    .wr_peer_reset (fab_reset_at_core),
+    .wr_valid      (aw_valid),
+    .wr_ready      (aw_ready),
+    .wr_data       ({aw_id, aw_addr, aw_len}),
+    .rd_clk        (fab_gclk),
+    .rd_sync_clk   (fab_clk),
+    .rd_reset_late (fab_in_reset),
+    .rd_peer_reset (draining),
+    .rd_valid      (aw_fifo_valid),
+    .rd_ready      (aw_fifo_pop),
+    .rd_data       (aw_fifo_data)
   );
 
   logic         w_fifo_valid;
@@ -166,38 +194,40 @@ module axi_bridge (
   logic [128:0] w_fifo_data;
 
   async_fifo #(.WIDTH(129), .DEPTH(8)) u_w_fifo (
-    .test_mode   (test_mode),
-    .wr_clk      (core_clk),
-    .wr_sync_clk (core_clk),
-    .wr_rst_n    (core_rst_n),
-    .wr_valid    (w_valid),
-    .wr_ready    (w_ready),
-    .wr_data     ({w_data, w_last}),
-    .rd_clk      (fab_gclk),
-    .rd_sync_clk (fab_clk),
-    .rd_rst_n    (fab_rst_n),
-    .rd_valid    (w_fifo_valid),
-    .rd_ready    (w_fifo_pop),
-    .rd_data     (w_fifo_data)
+    .wr_clk        (core_clk),
+    .wr_sync_clk   (core_clk),
+    .wr_reset_late (core_in_reset),
+    .wr_peer_reset (fab_reset_at_core),
+    .wr_valid      (w_valid),
+    .wr_ready      (w_ready),
+    .wr_data       ({w_data, w_last}),
+    .rd_clk        (fab_gclk),
+    .rd_sync_clk   (fab_clk),
+    .rd_reset_late (fab_in_reset),
+    .rd_peer_reset (draining),
+    .rd_valid      (w_fifo_valid),
+    .rd_ready      (w_fifo_pop),
+    .rd_data       (w_fifo_data)
   );
 
   logic         b_fifo_push;
   logic         b_fifo_space;
 
   async_fifo #(.WIDTH(6), .DEPTH(4)) u_b_fifo (
-    .test_mode   (test_mode),
-    .wr_clk      (fab_gclk),
-    .wr_sync_clk (fab_clk),
-    .wr_rst_n    (fab_rst_n),
-    .wr_valid    (b_fifo_push),
-    .wr_ready    (b_fifo_space),
-    .wr_data     ({axi_bid, axi_bresp}),
-    .rd_clk      (core_clk),
-    .rd_sync_clk (core_clk),
-    .rd_rst_n    (core_rst_n),
-    .rd_valid    (b_valid),
-    .rd_ready    (b_ready),
-    .rd_data     ({b_id, b_resp})
+    .wr_clk        (fab_gclk),
+    .wr_sync_clk   (fab_clk),
+    .wr_reset_late (fab_in_reset),
+    .wr_peer_reset (draining),
+    .wr_valid      (b_fifo_push),
+    .wr_ready      (b_fifo_space),
+    .wr_data       ({axi_bid, axi_bresp}),
+    .rd_clk        (core_clk),
+    .rd_sync_clk   (core_clk),
+    .rd_reset_late (core_in_reset),
+    .rd_peer_reset (fab_reset_at_core),
+    .rd_valid      (b_valid),
+    .rd_ready      (b_ready),
+    .rd_data       ({b_id, b_resp})
   );
 
   assign r_fifo_nonempty = r_valid;
@@ -242,7 +272,7 @@ module axi_bridge (
   logic [4:0] reads_open;                         // ARs asserted without their last beat
 
   assign axi_rready = (r_fifo_space | draining) & fab_rst_n;
-  assign r_fifo_push = axi_rvalid & ~draining;
+  assign r_fifo_push = axi_rvalid & ~draining & fab_rst_n;
   assign r_done = axi_rvalid & axi_rready & axi_rlast;
 
   always_ff @(posedge fab_gclk) begin
@@ -371,7 +401,7 @@ module axi_bridge (
   logic [4:0] writes_open;                        // AWs asserted without their B
 
   assign axi_bready = (b_fifo_space | draining) & fab_rst_n;
-  assign b_fifo_push = axi_bvalid & ~draining;
+  assign b_fifo_push = axi_bvalid & ~draining & fab_rst_n;
   assign b_done = axi_bvalid & axi_bready;
 
   always_ff @(posedge fab_gclk) begin

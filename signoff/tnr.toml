@@ -48,14 +48,14 @@ reason = "Descriptor bits 3 and 31:28 are reserved (Awash-TNR interface, Descrip
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["core_rst_n", "fab_rst_n", "reg_rst_n", "core_release", "u_core_reset.stable", "u_fab_reset.stable"]
-reason = "Each reset port is asserted asynchronously and released through its own two-flop reset synchronizer; the core release and the synchronized core and fab resets reach the other clock's side of each FIFO only through a reset synchronizer there."
+from = ["core_rst_n", "fab_rst_n", "reg_rst_n"]
+reason = "Each reset port is asserted asynchronously and reaches only the asynchronous clear of its own two-flop reset synchronizer, which releases it on its own clock."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_axi_bridge.u_ar_fifo.wr_gray", "u_axi_bridge.u_ar_fifo.wr_binary[2]", "u_axi_bridge.u_ar_fifo.rd_gray", "u_axi_bridge.u_ar_fifo.rd_binary[2]", "u_axi_bridge.u_aw_fifo.wr_gray", "u_axi_bridge.u_aw_fifo.rd_gray", "u_axi_bridge.u_aw_fifo.rd_binary[2]", "u_axi_bridge.u_w_fifo.wr_gray", "u_axi_bridge.u_w_fifo.wr_binary[3]", "u_axi_bridge.u_w_fifo.rd_gray", "u_axi_bridge.u_w_fifo.rd_binary[3]", "u_axi_bridge.u_r_fifo.wr_gray", "u_axi_bridge.u_r_fifo.rd_gray", "u_axi_bridge.u_b_fifo.wr_gray", "u_axi_bridge.u_b_fifo.wr_binary[2]", "u_axi_bridge.u_b_fifo.rd_gray", "u_axi_bridge.u_b_fifo.rd_binary[2]", "u_axi_bridge.fab_quiet", "u_reg_port.request", "u_ring_control.reg_ack_core"]
-gated_by = ["core_release", "u_core_reset.stable", "u_fab_reset.stable", "u_reg_reset.stable", "u_axi_bridge.u_ar_fifo.u_rd_other_reset.stable", "u_axi_bridge.u_ar_fifo.u_wr_other_reset.stable"]
-reason = "Gray pointers of the five AXI channel FIFOs (synthesis merges each pointer's top bit with the binary count's, so that register is named too), fab_quiet, the register request and the ring-control acknowledge, each into a two-flop synchronizer. Each synchronizer is cleared synchronously by the reset of its own side, which is the AND of that side's synchronized reset and the other side's reset synchronized to it (flat synthesis merges the five FIFOs' copies of that synchronizer into the ar FIFO's), or by the core release."
+from = ["core_release", "u_core_reset.stable", "u_fab_reset.stable", "u_axi_bridge.u_ar_fifo.wr_*", "u_axi_bridge.u_ar_fifo.rd_*", "u_axi_bridge.u_aw_fifo.wr_*", "u_axi_bridge.u_aw_fifo.rd_*", "u_axi_bridge.u_w_fifo.wr_*", "u_axi_bridge.u_w_fifo.rd_*", "u_axi_bridge.u_r_fifo.wr_*", "u_axi_bridge.u_r_fifo.rd_*", "u_axi_bridge.u_b_fifo.wr_*", "u_axi_bridge.u_b_fifo.rd_*", "u_axi_bridge.fab_quiet", "u_reg_port.request", "u_ring_control.reg_ack_core"]
+gated_by = ["core_release", "u_core_reset.stable", "u_fab_reset.stable", "u_reg_reset.stable", "u_axi_bridge.core_in_reset", "u_axi_bridge.fab_in_reset", "u_axi_bridge.draining", "u_axi_bridge.fab_reset_at_core"]
+reason = "The core reset (core_release and the core reset synchronizer) into the bridge's fab_clk level synchronizer, and the fab reset synchronizer into the core_clk ones of the bridge and of the core hold. Gray pointers of the five AXI channel FIFOs (synthesis merges each pointer's top bit with the binary count's and either name may stay, so the pointers go by wr_* and rd_*, which also take the write-side ready flop that crosses nothing), fab_quiet, the register request and the ring-control acknowledge, each into a two-flop synchronizer. Each FIFO pointer synchronizer is cleared synchronously by its own side's reset, registered one edge late, or by the other side's reset level. The others are cleared by the synchronized reset of their own domain or by the core release."
 
 [[crossing]]
 scheme = "qualified"
