@@ -281,8 +281,7 @@ Frame start
 
 * Ring control holds a frame-start descriptor (dq_ready low) while the stream's validity clear or
   VALID_CMD is still running, or while any drop (of a frame start or a VALID_CMD) has not yet been
-  taken by FC. Each of
-  these exists once, so a second one would otherwise replace the first.
+  taken by FC. Each of these exists once, so a second one would otherwise replace the first.
 * Ring control also holds a frame start of stream s while any earlier block of stream s with the
   same write slot is still in flight, from its descriptor handshake to the validity set of its
   granule. The rule is described under Slot occupancy below.
