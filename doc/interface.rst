@@ -880,13 +880,15 @@ Core reset alone
 The core domain resets, the register file included, and all blocks and descriptors in flight are
 lost. The AXI port stays legal while the core side is in reset:
 
-* An AR or AW that is offered when the reset asserts is held unchanged until it is accepted. No new
-  AR or AW is offered.
-* RREADY and BREADY stay high, and all R beats and B responses of outstanding bursts are taken and
-  dropped.
-* Each W burst whose AW has been offered is completed. A W beat that is offered when the reset
-  asserts is held unchanged until accepted. The remaining beats of the burst have WSTRB = 0 and WLAST
-  on the last one.
+* The fab side sees the core reset through a two-flop synchronizer. An AR, AW or W beat that the
+  core had already passed to the fab side may still be offered at any of the first four fab_clk
+  edges after core_rst_n asserts, and none is newly offered after the fourth. Each AR, AW or W beat
+  that is offered is held unchanged until it is accepted.
+* RREADY and BREADY are high from the fourth fab_clk edge after core_rst_n asserts until the core
+  side leaves reset, and for at most three fab_clk edges after that. All R beats and B responses of
+  outstanding bursts are taken and dropped.
+* Each W burst whose AW has been offered is completed. The beats that follow the last one the core
+  wrote have WSTRB = 0, with WLAST on the last beat of the burst.
 * The core side stays in reset until nothing is outstanding, so an ID is not reused while an old
   response can still arrive.
 
@@ -938,7 +940,7 @@ We do not rely on the asynchronous clear of the synchronizer flops alone, becaus
 than a clock period can be missed at a clear pin, or be caught by one domain's synchronizer and not
 by the other's. The pulse must hold the reset for enough edges of the slowest clock it clears:
 
-* two edges for the two-flop synchronizer through which the other side of each bridge FIFO sees the
+* two edges for the two-flop synchronizer through which the other side of the AXI bridge sees the
   reset
 * one edge for the enable flop that opens a stopped clock gate, and one for the gated flops to take
   the synchronous reset (core and fab only, reg_clk is not gated)

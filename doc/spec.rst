@@ -592,9 +592,10 @@ handshake, which are always on.
 Crossings
 ---------
 
-The AXI channels cross through ``async_fifo`` (Gray pointers, two-flop synchronizers). The fab
-reset reaches the core through a two-flop synchronizer (``u_fab_reset_seen``), and fab_quiet through
-another.
+The AXI channels cross through ``async_fifo`` (Gray pointers, two-flop synchronizers). Each side of
+the bridge sees the other side's reset only as a level through a two-flop synchronizer
+(``u_core_reset_at_fab`` on fab_clk, ``u_fab_reset_at_core`` on core_clk). The fab reset reaches the
+rest of the core through ``u_fab_reset_seen``, and fab_quiet through another two-flop synchronizer.
 
 The register port uses a four-phase request and acknowledge. ``reg_port`` takes reg_we, reg_addr and
 reg_wdata into reg_clk flops on the edge where it sees reg_req high, holds them until the handshake
@@ -616,6 +617,18 @@ handshake output is the AND of its flop and the asynchronously asserted reset of
 port takes or offers a transfer from the moment its reset asserts. The core internal reset is held
 until the fab side reports that no burst is outstanding, so no AXI ID is reused while an old
 response can arrive.
+
+A reset never reaches the other clock's flops as data except through a two-flop synchronizer. Each
+bridge FIFO half clears on the other side's synchronized reset level, or on its own reset registered
+one edge late, so that a pointer cleared by the reset cannot reach the other half before the level
+that stops it. The FIFO words clear only on the read side's reset, since the read half can still pop
+a word until the level arrives. The fab side therefore sees a core reset at the second to fourth
+fab_clk edge after core_rst_n asserts, with the window given in the interface specification.
+
+The register reset has a second ``reset_sync`` on core_clk (``u_reg_reset_at_core``). It resets the
+core half of the register handshake, the request synchronizer and ring control's pending access,
+acknowledge and read data, which the core reset leaves alone. An access that a core reset cuts is
+then acknowledged once, with stable read data, and is not performed again.
 
 The fab reset is the exception for mv_ready and pix_in_ready. The core sees it only through the
 two-flop synchronizer ``u_fab_reset_seen``, because it acts on core logic as data, so these readies
@@ -656,7 +669,7 @@ and driven by the chains in the netlist.
 
 The chains are stitched after global placement. Each core_clk chain takes one of six south-to-north
 bands and runs back and forth along it, starting and ending at the west side. Each synchronizer's
-first stage is followed in its chain by its own second stage. The ten flops of the reset
+first stage is followed in its chain by its own second stage. The eight flops of the reset
 synchronizers have an asynchronous reset and no scan twin, so they stay off the chains.
 
 In shift mode the three trees hang off scan_clk, so paths that cross between clocks in functional
