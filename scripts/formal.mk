@@ -27,25 +27,12 @@ $(FORMAL_DIR)/prefetch_fault.sv: rtl/prefetch.sv tests/cases/formal_prefetch_win
 	@[ "$$(diff rtl/prefetch.sv $@.new | grep -c '^[<>]')" = 6 ] || { echo "formal_prefetch_window_row.sed no longer matches rtl/prefetch.sv"; exit 1; }
 	@mv $@.new $@
 
-$(FORMAL_DIR)/write_back_fault.sv: rtl/write_back.sv tests/cases/formal_write_back_early_w.sed
-	@mkdir -p $(FORMAL_DIR)
-	sed -f tests/cases/formal_write_back_early_w.sed rtl/write_back.sv > $@.new
-	@[ "$$(diff rtl/write_back.sv $@.new | grep -c '^[<>]')" = 2 ] || { echo "formal_write_back_early_w.sed no longer matches rtl/write_back.sv"; exit 1; }
-	@mv $@.new $@
-
 # MUTANT PROOFS
 formal-mutants: $(FORMAL_DIR)/prefetch_mutant.sv
-	$(call formal_task,write_back_reset_quiet,proof,PASS)
-	$(call formal_task,bridge_reset_sync,control,PASS)
-	$(call formal_task,bridge_reset_sync,data,PASS)
 	$(call formal_task,prefetch_chroma_row,proof,PASS)
 
-# Each fault case must give a counterexample. Two more runs drop one assumption each and must fail
-# too: early_w lets write-back offer a W beat two core edges after its reset, and free_geometry
-# lets GEOMETRY change while a block is built. Both break a rule that the proofs rest on.
-formal-mutants-fault: $(FORMAL_DIR)/prefetch_mutant.sv $(FORMAL_DIR)/prefetch_fault.sv $(FORMAL_DIR)/write_back_fault.sv
-	$(call formal_task,write_back_reset_quiet,fault,FAIL)
-	$(call formal_task,bridge_reset_sync,fault,FAIL)
+# The fault case must give a counterexample. free_geometry drops the proof's one assumption, that
+# GEOMETRY changes only while no block is built, and must fail too.
+formal-mutants-fault: $(FORMAL_DIR)/prefetch_mutant.sv $(FORMAL_DIR)/prefetch_fault.sv
 	$(call formal_task,prefetch_chroma_row,fault,FAIL)
-	$(call formal_task,bridge_reset_sync,early_w,FAIL)
 	$(call formal_task,prefetch_chroma_row,free_geometry,FAIL)

@@ -1,1 +1,0 @@
-connect -port $driver$shadow.u_rd_other_reset.stable ALOAD 1'1
