@@ -2333,6 +2333,7 @@ module tnr_tb;
       core_release_cycle = core_cycle;
       first_cycle_after_core_reset();
     end
+    core_resets_under_axi_load();
     for (int edge_index = 0; edge_index < 10; edge_index++)
       core_reset_over_register_write(edge_index);
     core_reset_bypassed();
@@ -2721,6 +2722,329 @@ module tnr_tb;
     $display("reg_rst_n of %0.1f ns in mid-traffic at reg_clk edges 0 to 9 of a register write and in five phases of",
              REG_RESET_NS);
     $display("a read, each followed by an access in the first reg_clk cycle after the release");
+    register_port_over_core_reset();
+  endtask
+
+  // REGISTER AND AXI PORTS OVER A CORE RESET
+
+  localparam int READY_EDGES = 4;              // RREADY and BREADY high from this fab_clk edge of a core reset
+  localparam bit [31:0] GEOMETRY_RESET = 32'h0087_00F0;
+
+  bit register_timing = 0;                     // time every access of the register tests below
+  real core_busy_time = -1.0e9;                // last core edge at which the core side could still be in reset
+  int cut_accesses = 0;                        // accesses that a core reset overlapped
+  int wrong_read_data = 0;                     // reads with reg_rdata other than allowed while reg_ack is high
+  int axi_reset_trials = 0;
+  int ready_low_resets = 0;                    // RREADY or BREADY low when core_rst_n fell
+  int ar_offer_resets = 0;
+  int aw_offer_resets = 0;
+  int w_open_resets = 0;                       // a W burst begun and not finished
+
+  // Once the requester has seen reg_ack low, reg_ack stays low until its next request.
+  always @(posedge reg_ack)
+    if (!reg_req && $realtime > REG_RESET_NS)
+      bench_error("reg_ack rose while reg_req was low");
+
+  always @(posedge core_clk)
+    if (!core_rst_n || (register_timing && old_outstanding()))
+      core_busy_time = $realtime;
+
+  // AXI outputs, grouped AR, RREADY, AW, W, BREADY from the top
+  wire [279:0] axi_outputs = {axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst, axi_arlock, axi_arcache,
+                              axi_arprot, axi_arvalid, axi_rready, axi_awid, axi_awaddr, axi_awlen, axi_awsize,
+                              axi_awburst, axi_awlock, axi_awcache, axi_awprot, axi_awvalid, axi_wdata, axi_wstrb,
+                              axi_wlast, axi_wvalid, axi_bready};
+  logic [279:0] axi_outputs_at_edge;
+  real fab_rise_time = -1.0;
+  longint fab_edges = 0;
+  longint core_assert_edge = 0;
+
+  always @(negedge core_rst_n)
+    core_assert_edge = fab_edges;
+
+  // RREADY and BREADY are high from edge READY_EDGES after core_rst_n asserts until the core side leaves reset,
+  // which is no earlier than the last response of an old burst. A fab reset that asserts with the core reset or
+  // after it ends the rule.
+  always @(posedge fab_clk) begin
+    fab_rise_time = $realtime;
+    fab_edges++;
+    if (fab_rst_n && !test_mode && core_reset_fab_cycle > fab_assert_cycle
+        && fab_edges - core_assert_edge > READY_EDGES && !(axi_rready && axi_bready)
+        && (!core_rst_n || old_outstanding()))
+      bench_error($sformatf("RREADY %0b BREADY %0b at fab_clk edge %0d after core_rst_n asserted, %s", axi_rready,
+                            axi_bready, fab_edges - core_assert_edge, "with the core side still in reset"));
+  end
+
+  function automatic string axi_groups(logic [279:0] current, logic [279:0] previous);
+    string names = "";
+    if (current[279:214] !== previous[279:214])
+      names = {names, " AR"};
+    if (current[213] !== previous[213])
+      names = {names, " axi_rready"};
+    if (current[212:147] !== previous[212:147])
+      names = {names, " AW"};
+    if (current[146:1] !== previous[146:1])
+      names = {names, " W"};
+    if (current[0] !== previous[0])
+      names = {names, " axi_bready"};
+    return names;
+  endfunction
+
+  // A change is judged 1 ps after it, so that two flops of one time step that cancel at an output do not count.
+  task automatic judge_axi_change(real after_edge);
+    #0.001;
+    if (fab_rst_n && !test_mode && axi_outputs !== axi_outputs_at_edge)
+      bench_error($sformatf("AXI output%s changed %0.3f ns after a rising edge of fab_clk (core_rst_n %0b)",
+                            axi_groups(axi_outputs, axi_outputs_at_edge), after_edge, core_rst_n));
+    axi_outputs_at_edge = axi_outputs;
+  endtask
+
+  // AXI outputs come from fab_clk flops, so they change only in the time step of a rising fab_clk edge. The drop of
+  // the valids and readies at fab_rst_n is the one exception.
+  always @(axi_outputs)
+    if (!fab_rst_n || test_mode || $realtime < REG_RESET_NS || $realtime == fab_rise_time)
+      axi_outputs_at_edge = axi_outputs;
+    else
+      fork
+        judge_axi_change($realtime - fab_rise_time);
+      join_none
+
+  // One access, raised just after the next reg_clk edge. With timed set, reg_ack must rise at the 2nd to 4th edge
+  // after the raising edge and fall at the 2nd to 4th after the lowering edge. An access raised while the core
+  // side may still be in reset waits for it, so its window then counts from the last edge before the core side
+  // must have left, which is 16 core cycles after the release and the last old response. reg_rdata must hold
+  // first or second whenever reg_ack is high.
+  task automatic port_access(input bit timed, input bit write, input int address, input bit [31:0] data,
+                             input bit [31:0] first, input bit [31:0] second, input string what,
+                             output bit [31:0] read_data);
+    int edges = 0;
+    int last_edge = 4;
+    bit wrong = 0;
+    @(posedge reg_clk);
+    #0.2;
+    reg_we = write;
+    reg_addr = 12'(address);
+    reg_wdata = data;
+    reg_req = 1;
+    reg_req_rise_time = $realtime;
+    reg_request_cycle = core_cycle;
+    do begin
+      @(posedge reg_clk);
+      #0.1;
+      edges++;
+      if ($realtime - 0.1 < core_busy_time + 16.0 * core_period)
+        last_edge = edges + 4;
+      if (edges > REG_TIMEOUT)
+        bench_fatal($sformatf("%s got no reg_ack", what));
+    end while (!reg_ack);
+    if (timed && (edges < 2 || edges > last_edge))
+      bench_error($sformatf("reg_ack for the %s rose at reg_clk edge %0d after the edge that raised reg_req, %s %0d",
+                            what, edges, "allowed 2 to", last_edge));
+    read_data = reg_rdata;
+    edges = 0;
+    do begin
+      if (!write && reg_rdata !== first && reg_rdata !== second && !wrong) begin
+        wrong = 1;
+        wrong_read_data++;
+        bench_error($sformatf("%s: reg_rdata %08h while reg_ack is high, expected %08h%s", what, reg_rdata, first,
+                              first == second ? "" : $sformatf(" or %08h", second)));
+      end
+      if (edges == 0) begin
+        #0.4;
+        reg_req = 0;
+      end
+      @(posedge reg_clk);
+      #0.1;
+      edges++;
+      if (edges > REG_TIMEOUT)
+        bench_fatal($sformatf("reg_ack stayed high after the %s", what));
+    end while (reg_ack);
+    if (timed && (edges < 2 || edges > 4))
+      bench_error($sformatf("reg_ack for the %s fell at reg_clk edge %0d after the edge that lowered reg_req", what,
+                            edges));
+    if (write && timed)
+      register_written(address, data);
+  endtask
+
+  // core_rst_n falls offset ns after the next reg_clk edge and stays low for its minimum length. The access on the
+  // port counts as cut when reg_req or reg_ack is high at either end of the pulse.
+  task automatic core_reset_after_edge(real offset);
+    bit overlap;
+    @(posedge reg_clk);
+    #(offset);
+    overlap = reg_req || reg_ack;
+    core_rst_n = 0;
+    note_core_reset();
+    #(CORE_RESET_NS);
+    overlap |= reg_req || reg_ack;
+    core_rst_n = 1;
+    core_release_cycle = core_cycle;
+    if (overlap)
+      cut_accesses++;
+  endtask
+
+  // GEOMETRY holds a known value and a read of it is cut by a core reset. The read may return that value or the
+  // reset value, nothing else.
+  task automatic geometry_read_cut(real offset, inout int wrong);
+    bit [31:0] value = {8'h00, 8'(rng.range(1, 135)), 8'h00, 8'(rng.range(1, 200))};
+    bit [31:0] data;
+    int wrong_before = wrong_read_data;
+    set_geometry(value[7:0], value[23:16]);
+    fork
+      port_access(0, 0, ADDR_GEOMETRY, 0, value, GEOMETRY_RESET,
+                  $sformatf("GEOMETRY read with core_rst_n falling %0.2f ns after its raising edge", offset), data);
+      core_reset_after_edge(offset);
+    join
+    wrong += wrong_read_data > wrong_before;
+    port_access(1, 0, ADDR_GEOMETRY, 0, GEOMETRY_RESET, GEOMETRY_RESET, "GEOMETRY read after a core reset", data);
+  endtask
+
+  // A read or a write of GEOMETRY is cut by a core reset with no traffic, and the requester goes on as the
+  // handshake allows: the next access rises at the edge after it has seen reg_ack low. Each of the accesses that
+  // follow, back to back and then after pauses, must be acknowledged in time with its own data.
+  task automatic register_access_cut(bit write, real offset, inout int failed);
+    bit [31:0] value = {8'h00, 8'(rng.range(1, 135)), 8'h00, 8'(rng.range(1, 200))};
+    bit [31:0] previous = {8'h00, 8'(model_height), 8'h00, 8'(model_width)};
+    bit [31:0] base = {8'(rng.range(0, 255)), 16'(rng.range(0, 'hFFFF)), 8'h00};
+    bit [31:0] data;
+    int errors_before;
+    string what = $sformatf("GEOMETRY %s with core_rst_n falling %0.2f ns after its raising edge",
+                            write ? string'("write") : string'("read"), offset);
+    fork
+      port_access(0, write, ADDR_GEOMETRY, value, previous, GEOMETRY_RESET, what, data);
+      core_reset_after_edge(offset);
+    join
+    errors_before = error_count;
+
+    // back to back
+    port_access(1, 0, ADDR_ID, 0, ID_VALUE, ID_VALUE, "ID read after a cut access", data);
+    port_access(1, 0, ADDR_GEOMETRY, 0, GEOMETRY_RESET, write ? value : GEOMETRY_RESET,
+                "GEOMETRY read after a cut access", data);
+    model_width = data[7:0];
+    model_height = data[23:16];
+    port_access(1, 0, 'h028, 0, 32'h0000_FF18, 32'h0000_FF18, "STREAM_CFG[1] read after a cut access", data);
+    port_access(1, 1, 'h040, base, 0, 0, "BASE_LO[3] write after a cut access", data);
+    port_access(1, 0, 'h040, 0, base, base, "BASE_LO[3] read after a cut access", data);
+
+    // with pauses
+    repeat (rng.range(1, 6))
+      @(posedge reg_clk);
+    port_access(1, 0, ADDR_ID, 0, ID_VALUE, ID_VALUE, "ID read after a pause", data);
+    repeat (rng.range(1, 6))
+      @(posedge reg_clk);
+    port_access(1, 0, 'h034, 0, 2, 2, "BASE_HI[2] read after a pause", data);
+    failed += error_count > errors_before;
+  endtask
+
+  // No traffic, so the core side leaves reset a few cycles after each release. The read of GEOMETRY meets
+  // resets from 0 to 60 ns after its raising edge. The cut accesses meet resets from 23 to 42 ns, after the core
+  // side can have performed the access and before reg_ack rises for it. The bench prints only its first errors,
+  // so each sweep also prints how many of its trials failed.
+  task automatic register_port_over_core_reset();
+    int reads_cut;
+    int wrong = 0;
+    int failed = 0;
+    register_timing = 1;
+    cut_accesses = 0;
+    for (int step = 0; step < 30; step++)
+      geometry_read_cut(2.0 * (real'(step) + real'(rng.range(1, 99)) / 100.0), wrong);
+    reads_cut = cut_accesses;
+    $display("GEOMETRY reads over a core reset: %0d of 30 cut, %0d of them with reg_rdata neither the old nor the %s",
+             reads_cut, wrong, "reset value");
+    if (reads_cut < 20)
+      bench_error($sformatf("only %0d of 30 core resets overlapped the GEOMETRY read", reads_cut));
+    cut_accesses = 0;
+    for (int step = 0; step < 20; step++) begin
+      real offset = 23.0 + 0.95 * (real'(step) + real'(rng.range(0, 99)) / 100.0);
+      register_access_cut(0, offset, failed);
+      register_access_cut(1, offset, failed);
+    end
+    $display("accesses cut by a core reset 23 to 42 ns after their raising edge: %0d of 40 cut, %0d followed by %s",
+             cut_accesses, failed, "a wrong acknowledge or wrong data");
+    if (cut_accesses < 30)
+      bench_error($sformatf("only %0d of 40 core resets overlapped the access that they were to cut", cut_accesses));
+    register_timing = 0;
+  endtask
+
+  // B responses are held back and then let through together, which fills the B FIFO and drops BREADY for a few
+  // fab_clk cycles, while ARREADY and AWREADY are held low so that an AR and an AW stay on offer. core_rst_n falls
+  // at a swept point of the fab_clk cycle in which a ready is low, so a ready that the core reset raises at once
+  // shows off the edge. The held AR and AW are taken a few edges into the reset, because the check of mv_ready
+  // after the drain counts only bursts already accepted.
+  task automatic core_reset_under_axi_load(int trial, int trials);
+    real delay = 0.05 + 1.1 * (real'(trial) + real'(rng.range(0, 99)) / 100.0) / real'(trials);
+    int waited = 0;
+    int due;
+    bit w_open;
+    resident_streams(4'b0011, 4, 3, 14);
+    jobs.push_back(new_job(4'b0011, MV_RANDOM, 200, 0, 10));
+    gen_enable = 1;
+    b_hold = 1;
+    output_held = 1;
+    wready_pct = 60;
+    do begin
+      @(posedge fab_clk);
+      due = 0;
+      foreach (responses[i])
+        if (responses[i].due < fab_cycle)
+          due++;
+      if (++waited > 20000)
+        bench_fatal("fewer than six write responses to hold ahead of a core reset");
+    end while (due < 6);
+    arready_pct = 0;
+    awready_pct = 0;
+    waited = 0;
+    while (!(axi_awvalid && axi_arvalid) && waited < 600) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    b_release = 16;
+    waited = 0;
+    do begin
+      @(posedge fab_clk);
+      #0.01;
+      waited++;
+    end while (axi_rready && axi_bready && waited < 40);
+    #(delay - 0.01);
+
+    w_open = early_w_data.size() > 0;
+    foreach (write_bursts[i])
+      if (write_bursts[i].data.size() > 0)
+        w_open = 1;
+    axi_reset_trials++;
+    ready_low_resets += !axi_rready || !axi_bready;
+    ar_offer_resets += axi_arvalid;
+    aw_offer_resets += axi_awvalid;
+    w_open_resets += w_open;
+    core_rst_n = 0;
+    note_core_reset();
+    fork
+      #(CORE_RESET_NS);
+      begin
+        repeat (rng.range(1, 5))
+          @(posedge fab_clk);
+        arready_pct = 100;
+        awready_pct = 100;
+        wready_pct = 100;
+      end
+    join
+    core_rst_n = 1;
+    core_release_cycle = core_cycle;
+    b_hold = 0;
+    b_release = 0;
+    output_held = 0;
+    first_cycle_after_core_reset();
+  endtask
+
+  task automatic core_resets_under_axi_load();
+    for (int trial = 0; trial < 12; trial++)
+      core_reset_under_axi_load(trial, 12);
+    $display("core_rst_n at %0d points of a fab_clk cycle, %0d with RREADY or BREADY low, %0d with an AR and %0d %s",
+             axi_reset_trials, ready_low_resets, ar_offer_resets, aw_offer_resets, "with an AW on offer,");
+    $display("%0d in a W burst; RREADY and BREADY checked from fab_clk edge %0d of each", w_open_resets, READY_EDGES);
+    if (ready_low_resets < axi_reset_trials / 2 || ar_offer_resets == 0 || aw_offer_resets == 0 || w_open_resets == 0)
+      bench_error($sformatf("core resets under AXI load: %0d of %0d with a ready low, %0d AR, %0d AW, %0d W on offer",
+                            ready_low_resets, axi_reset_trials, ar_offer_resets, aw_offer_resets, w_open_resets));
   endtask
 
   // Every region is stopped 32 core cycles after the last transfer, so from trial 33 on the first edge after
