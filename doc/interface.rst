@@ -912,7 +912,8 @@ is in reset. The core side resets the cache, the miss table and the write table,
 registers and the validity bits. A running VALID_CMD finishes.
 
 * Each block whose descriptor was accepted before the reset and that has not yet left pix_out
-  still leaves, with each of its beats either the filtered value or the input.
+  still leaves, with each of its beats either the filtered value or the input. Each of its
+  sub-blocks is filtered or passed whole.
 * mv_ready and pix_in_ready fall at the second or third core_clk edge after fab_rst_n asserts, so
   mv and pix_in can complete transfers on up to three core_clk edges after the assertion. A descriptor
   or beat taken then may be treated as before or after the reset. From then on the readies stay low
