@@ -333,6 +333,8 @@ Fab reset
   in flight are dropped: prefetch ignores a release while fab_reset_core is high and counts a
   release only against a taken ticket that still holds pins, and BL sends no release for a ticket
   whose reads were turned into pass-through.
+* BL turns every beat that has not yet read the reference into pass-through. A sub-block with any
+  pass-through row takes w = 0 in ``sad_group``, so every row of it leaves as its input.
 * Write-back clears its burst table, so validity sets of blocks that have not retired are lost. A
   set already offered to ring control is still delivered, since its tiles have landed. The loss is
   safe because HAVE is cleared and the frame has no successor that reads it.

@@ -534,7 +534,7 @@ class TnrModel:
         self.__init__(self.width_blocks, self.height_blocks, DEFAULT_WEIGHTS)
 
     def fab_reset(self):
-        # Blocks in flight at the reset may leave filtered or unchanged, so the caller checks them loosely.
+        # Each sub-block in flight at the reset leaves filtered or unchanged whole, so the caller checks it loosely.
         for ring in self.rings:
             ring.fab_reset()
 

@@ -37,6 +37,7 @@ module ref_reader #(
 
   // REFERENCE SAMPLES TO THE LANES
   output logic [LANES/4-1:0]   ref_valid,
+  output logic                 ref_pass,
   output logic [39:0]          ref_row0,
   output logic [39:0]          ref_row1,
   output logic [31:0]          ref_cur,
@@ -458,6 +459,7 @@ module ref_reader #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ref_valid <= '0;
+      ref_pass <= 1'b0;
       ref_row0 <= '0;
       ref_row1 <= '0;
       ref_cur <= '0;
@@ -466,6 +468,7 @@ module ref_reader #(
     end else begin
       ref_valid <= d_group & {GROUPS{d_valid}};
       if (d_valid) begin
+        ref_pass <= !d_use;
         ref_cur <= d_data;
         ref_frac_x <= d_use ? d_frac_x : 2'b00;
         ref_frac_y <= d_use ? d_frac_y : 2'b00;

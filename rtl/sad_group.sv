@@ -20,6 +20,7 @@ module sad_group #(
   output logic         filter_advance,
   output logic [6:0]   filter_weight,
   input  logic [31:0]  lane_out,
+  input  logic         in_pass,         // beat on in_valid passes through
 
   // GROUP ORDER
   input  logic         token_in,
@@ -40,16 +41,25 @@ module sad_group #(
   logic i1_valid;
   logic i2_valid;
   logic s1_valid;
+  logic i1_pass;
+  logic i2_pass;
+  logic s1_pass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       i1_valid <= 1'b0;
       i2_valid <= 1'b0;
       s1_valid <= 1'b0;
+      i1_pass <= 1'b0;
+      i2_pass <= 1'b0;
+      s1_pass <= 1'b0;
     end else begin
       i1_valid <= in_valid;
       i2_valid <= i1_valid;
       s1_valid <= i2_valid;
+      i1_pass <= in_pass;
+      i2_pass <= i1_pass;
+      s1_pass <= i2_pass;
     end
   end
 
@@ -68,6 +78,7 @@ module sad_group #(
   logic [9:0]  row_sum;
   logic [1:0]  sad_row;
   logic [11:0] sad;
+  logic        sad_pass;        // a row of the sub-block passed through
   logic        sad_valid;
 
   assign row_sum = 10'(abs_diff[7:0]) + 10'(abs_diff[15:8]) + 10'(abs_diff[23:16]) + 10'(abs_diff[31:24]);
@@ -76,12 +87,14 @@ module sad_group #(
     if (!rst_n) begin
       sad_row <= '0;
       sad <= '0;
+      sad_pass <= 1'b0;
       sad_valid <= 1'b0;
     end else begin
       sad_valid <= s1_valid && sad_row == 2'd3;
       if (s1_valid) begin
         sad_row <= sad_row + 2'd1;
         sad <= (sad_row == 2'd0 ? 12'd0 : sad) + 12'(row_sum);
+        sad_pass <= (sad_row != 2'd0 && sad_pass) || s1_pass;
       end
     end
   end
@@ -89,6 +102,7 @@ module sad_group #(
   // WEIGHT LOOKUP
   logic [5:0] weight_index;
   logic [6:0] weight_queue [4];
+  logic [3:0] weight_pass;     // the queued sub-block has a pass-through row
   logic [1:0] weight_tail;
   logic [1:0] weight_head;
   logic [2:0] weight_count;
@@ -138,6 +152,17 @@ module sad_group #(
     end else if (sad_valid) begin
       weight_queue[weight_tail] <= lookup_weight;
       weight_tail <= weight_tail + 2'd1;
+    end
+  end
+
+  // A sub-block with any pass-through row leaves with w = 0, because a fab reset can pass its later rows
+  // through after the earlier ones read the reference, and its SAD then counts the passed rows as zero.
+  // The flag is applied in the filter stage to keep it off the lookup path, which is timing-critical.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      weight_pass <= '0;
+    end else if (sad_valid) begin
+      weight_pass[weight_tail] <= sad_pass;
     end
   end
 
@@ -198,7 +223,7 @@ module sad_group #(
       f0_valid <= hold_pop;
       f1_valid <= f0_valid;
       f2_valid <= f1_valid;
-      filter_weight <= weight_queue[weight_head];
+      filter_weight <= weight_pass[weight_head] ? 7'd0 : weight_queue[weight_head];
     end
   end
 

@@ -657,6 +657,7 @@ module tnr_top #(
   logic         bl_block_done;
 
   logic [GROUPS-1:0] bl_ref_valid;
+  logic              bl_ref_pass;
   logic [39:0]       bl_ref_row0;
   logic [39:0]       bl_ref_row1;
   logic [31:0]       bl_ref_cur;
@@ -749,6 +750,7 @@ module tnr_top #(
     .fill_write_way   (fc_fill_write_way),
     .tk_release     (bl_tk_release),
     .ref_valid      (bl_ref_valid),
+    .ref_pass       (bl_ref_pass),
     .ref_row0       (bl_ref_row0),
     .ref_row1       (bl_ref_row1),
     .ref_cur        (bl_ref_cur),
@@ -808,6 +810,7 @@ module tnr_top #(
       .filter_advance  (filter_advance),
       .filter_weight   (filter_weight),
       .lane_out        (lane_out),
+      .in_pass         (bl_ref_pass),
       .token_in        (bl_token[(g + GROUPS - 1) % GROUPS]),
       .token_out       (bl_token[g]),
       .chain_valid     (bl_chain_valid[g]),
