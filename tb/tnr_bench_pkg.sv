@@ -105,7 +105,7 @@ package tnr_bench_pkg;
     int sub_index[24];
     bit computed;
     bit beat_either;               // in flight at a fab reset: each beat filtered or passed through
-    bit count_only;                // in the blend lanes at a fab reset: beats counted, not compared
+    bit count_only;                // beats counted, not compared
     bit lost;
     bit accepted;
     block_record frame_head;       // the frame-start block of this block's frame

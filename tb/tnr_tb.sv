@@ -160,6 +160,7 @@ module tnr_tb;
   bit keep_stale_reads = 0;
   bit reg_scribble = 0;                        // garbage on the request fields after the sampling edge
   bit output_held = 0;                         // write table kept full by held B responses
+  bit geometry_unsettled = 0;                  // GEOMETRY changed under traffic: AXI4 rules alone are checked
 
   // model of the register file and ring control
   int model_width;
@@ -1087,7 +1088,7 @@ module tnr_tb;
     if (read_id_busy[axi_arid])
       bench_error($sformatf("ARID %0d reused while its burst is outstanding", axi_arid));
     foreach (read_bursts[i])
-      if (read_bursts[i].address == address && !read_bursts[i].old && !read_bursts[i].stale)
+      if (read_bursts[i].address == address && !read_bursts[i].old && !read_bursts[i].stale && !geometry_unsettled)
         bench_error($sformatf("tile %010h read again while its read with ARID %0d is outstanding", address,
                               read_bursts[i].id));
     if (count_tile_reads)
@@ -1099,7 +1100,7 @@ module tnr_tb;
       burst.old = 1;
     else if (old_outstanding())
       bench_error($sformatf("read of %010h issued while bursts from before the core reset await responses", address));
-    if (burst.old)
+    if (burst.old || geometry_unsettled)
       ;
     else if (!ar_allowed.exists(address))
       bench_error($sformatf("read of %010h, which is no reference tile of a pending block", address));
@@ -1198,7 +1199,9 @@ module tnr_tb;
       burst.old = 1;
     else if (old_outstanding())
       bench_error($sformatf("write to %010h issued while bursts from before the core reset await responses", address));
-    if (expected_writes.exists(address)) begin
+    if (geometry_unsettled)
+      ;
+    else if (expected_writes.exists(address)) begin
       write_expect entry = expected_writes[address].pop_front();
       int place = -1;
       if (expected_writes[address].size() == 0)
@@ -1725,10 +1728,9 @@ module tnr_tb;
     model_reset();
   endfunction
 
-  // Blocks accepted before a fab reset leave with each beat filtered or passed through, and only the beats of
-  // blocks already entering the blend lanes are counted, not compared. Frame m, the last
-  // frame started at mv, passes through from there, and so does frame m + 1, unless the start of frame m was
-  // still queued inside the block, in which case frame m + 1 may use frame m.
+  // Blocks accepted before a fab reset leave with each beat filtered or passed through, a block whose input the
+  // reset splits included. Frame m, the last frame started at mv, passes through from there, and so does frame
+  // m + 1, unless the start of frame m was still queued inside the block, in which case frame m + 1 may use frame m.
   function automatic void note_fab_reset();
     $display("fab_rst_n asserted at %0d ns, %0d blocks in flight", $rtoi($realtime), score_queue.size());
     fab_assert_cycle = fab_cycle;
@@ -1736,9 +1738,7 @@ module tnr_tb;
     for (int s = 0; s < 4; s++)
       open_bucket_window(s, core_cycle, bucket_rate[s]);
     foreach (score_queue[i])
-      if (score_queue[i].in_count > 0)
-        score_queue[i].count_only = 1;
-      else if (score_queue[i].use_ref || score_queue[i].use_ref_either)
+      if (score_queue[i].use_ref || score_queue[i].use_ref_either)
         score_queue[i].beat_either = 1;
     for (int s = 0; s < 4; s++) begin
       block_record start = last_accepted_start[s];
@@ -2044,6 +2044,9 @@ module tnr_tb;
     bypass_toggle(1);
     reg_expect('h02C, 32'hFFFF_FFFF, 32'h0003_0008, "FRAME after nine frames");
     check_register_file();
+    valid_cmd_over_cached_slot();
+    geometry_change_idle(8, 3);
+    geometry_change_idle(4, 6);
   endtask
 
   task automatic run_resident_4x();
@@ -2104,6 +2107,7 @@ module tnr_tb;
     reg_expect('h04C, 32'hFFFF_FFFF, 32'h0003_0002, "stream 3 frame after the wrap");
     bypass_change_busy(1);
     check_register_file();
+    geometry_changes_under_traffic();
   endtask
 
   // The first blocks run without back-pressure, so the run also gives a latency figure. Stream 1 is bypassed
@@ -2428,6 +2432,7 @@ module tnr_tb;
     wait_drain();
 
     fab_reset_while_stopped();
+    fab_reset_inside_sub_block();
   endtask
 
   // The fab reset falls while a bypassed block of stream s with a reference is half accepted. Its beats and those
@@ -2637,6 +2642,319 @@ module tnr_tb;
       if (++edges > 20)
         bench_fatal($sformatf("reg_ack stayed high in test mode after the read of %03h", address));
     end while (reg_ack);
+  endtask
+
+  // SUB-BLOCK SPLITS, CACHED SLOTS AND GEOMETRY CHANGES
+
+  // Every sample of the sub-block lies distance (16 to 31) from its prediction, so a weight taken from the SAD of
+  // one, two or three of its rows gives a value that is neither the input nor the whole sub-block filtered.
+  function automatic void sub_block_at_distance(block_record b, int sub, int distance);
+    for (int row = 0; row < 4; row++)
+      for (int k = 0; k < 4; k++) begin
+        int plane;
+        int x;
+        int y;
+        int prediction;
+        sample_position(b, 4 * sub + row, k, plane, x, y);
+        prediction = predict(memory, b, plane, x, y);
+        b.beat_in[4 * sub + row][8 * k +: 8] = 8'(prediction < 128 ? prediction + distance : prediction - distance);
+      end
+  endfunction
+
+  // Rows 0 to split_row of one sub-block of a filtered block are accepted, and the fab reset asserts delay core
+  // cycles later, with pix_in_valid low until 30 ns after the assertion. The delay moves the split along the
+  // pipeline behind pix_in.
+  task automatic fab_reset_split_trial(int split_row, bit chroma, int delay);
+    block_record target;
+    int sub = chroma ? rng.range(16, 23) : rng.range(0, 15);
+    int last_beat = 4 * sub + split_row;
+    int waited = 0;
+    set_frame(0, 0, 1);
+    make_resident(0, 0);
+    for (int index = 0; index < 3; index++) begin
+      block_record b = make_block(0, index == 0, rng.range(-64, 64), rng.range(-64, 64), 6);
+      if (index == 1)
+        target = b;
+    end
+    if (!target.use_ref || target.use_ref_either || target.bypass)
+      bench_fatal("bench sequencing: the block to split at a fab reset is not filtered");
+    sub_block_at_distance(target, sub, rng.range(16, 28));
+
+    // input stopped after the row before the split
+    while (!(pix_in_valid && pix_shown == target && pix_shown_beat == last_beat)) begin
+      @(posedge core_clk);
+      #0.1;
+      if (++waited > 20000)
+        bench_fatal($sformatf("beat %0d of %s was not offered", last_beat, target.name()));
+    end
+    pix_hold = 1;
+    while (target.in_count <= last_beat) begin
+      @(posedge core_clk);
+      #0.1;
+      if (++waited > 20000)
+        bench_fatal($sformatf("beat %0d of %s was not accepted", last_beat, target.name()));
+    end
+
+    // reset between two rows
+    wait_core(delay);
+    #(phase(core_period));
+    fab_rst_n = 0;
+    note_fab_reset();
+    if (pix_in_valid || target.in_count != last_beat + 1 || !target.beat_either || target.count_only)
+      bench_fatal($sformatf("the fab reset missed the split after row %0d of sub-block %0d of %s", split_row, sub,
+                            target.name()));
+    #(FAB_RESET_NS);
+    fab_rst_n = 1;
+    fab_release_cycle = fab_cycle;
+    #(30.0 - FAB_RESET_NS);
+    pix_hold = 0;
+    wait_drain();
+  endtask
+
+  task automatic fab_reset_inside_sub_block();
+    int mismatched_before = mismatch_blocks;
+    set_geometry(4, 3);
+    set_stream(0, run_base(0), 14, 255);
+    for (int split_row = 0; split_row < 3; split_row++)
+      for (int trial = 0; trial < 6; trial++)
+        fab_reset_split_trial(split_row, trial % 2 == 1, rng.range(3 * (trial / 2), 3 * (trial / 2) + 2));
+    $display("fab_rst_n 0 to 8 core cycles after rows 0, 1 and 2 of luma and chroma sub-blocks of filtered blocks:");
+    $display("%0d blocks mismatched", mismatch_blocks - mismatched_before);
+  endtask
+
+  // Frames 0 to 2 of stream 0 leave slot 1 read by frame 2, so its tiles are cached. Software then writes a new
+  // reference into slot 1, marks it with VALID_CMD and writes FRAME[0] = 0x00010001. The vectors stay within a
+  // quarter tile, so the next frame needs every tile of slot 1 at its own block positions and must read each one.
+  task automatic valid_cmd_over_cached_slot();
+    longint unsigned luma_plane;
+    longint unsigned chroma_plane;
+    longint references_before;
+    int tiles = 0;
+    int missing = 0;
+    set_geometry(4, 3);
+    set_stream(0, run_base(0), 14, 255);
+    set_frame(0, 'hFFFF, 0);
+    for (int frame = 0; frame < 3; frame++)
+      jobs.push_back(new_job(4'b0001, MV_RANDOM, 16, 0, 6));
+    gen_enable = 1;
+    wait_drain();
+
+    // new reference in slot 1
+    luma_plane = slot_base(0, 1);
+    chroma_plane = luma_plane + (longint'(1) << (model_shift[0] - 1));
+    for (int tile = 0; tile < model_width * model_height; tile++)
+      for (int row = 0; row < 16; row++)
+        memory.write_word(luma_plane + (longint'(tile) << 8) + 16 * row, {rng.next(), rng.next()}, 16'hFFFF);
+    for (int tile = 0; tile < model_width * ((model_height + 1) / 2); tile++)
+      for (int row = 0; row < 16; row++)
+        memory.write_word(chroma_plane + (longint'(tile) << 8) + 16 * row, {rng.next(), rng.next()}, 16'hFFFF);
+    make_resident(0, 1);
+    set_frame(0, 1, 1);
+    reg_expect('h01C, 32'h0001_FFFF, 32'h0001_0001, "FRAME[0] declaring slot 1");
+
+    // next frame
+    references_before = reference_blocks;
+    tile_reads.delete();
+    count_tile_reads = 1;
+    jobs.push_back(new_job(4'b0001, MV_RANDOM, 16, 0, 6));
+    gen_enable = 1;
+    wait_drain();
+    count_tile_reads = 0;
+    for (int ty = 0; ty < model_height; ty++)
+      for (int tx = 0; tx < model_width; tx++) begin
+        tiles++;
+        if (!tile_reads.exists(luma_plane + (longint'(ty * model_width + tx) << 8)))
+          missing++;
+      end
+    for (int ty = 0; ty < (model_height + 1) / 2; ty++)
+      for (int tx = 0; tx < model_width; tx++) begin
+        tiles++;
+        if (!tile_reads.exists(chroma_plane + (longint'(ty * model_width + tx) << 8)))
+          missing++;
+      end
+    $display("frame after VALID_CMD on a cached slot: %0d of %0d tiles of slot 1 read again, %0d blocks filtered",
+             tiles - missing, tiles, reference_blocks - references_before);
+    if (missing > 0)
+      bench_error($sformatf("the frame after VALID_CMD for stream 0 slot 1 did not read %0d of the %0d tiles %s",
+                            missing, tiles, "of the new reference that its blocks use"));
+    if (reference_blocks - references_before != model_width * model_height)
+      bench_error($sformatf("%0d blocks of the frame after VALID_CMD for stream 0 slot 1 were filtered, expected %0d",
+                            reference_blocks - references_before, model_width * model_height));
+  endtask
+
+  function automatic bit traffic_quiet();
+    return jobs.size() == 0 && mv_queue.size() == 0 && pix_queue.size() == 0 && score_queue.size() == 0
+           && read_bursts.size() == 0 && write_bursts.size() == 0 && responses.size() == 0 && early_w_data.size() == 0;
+  endfunction
+
+  // Waits until every block is out and every burst answered, whatever write-backs are still expected, and fails
+  // once no block has left for limit core cycles.
+  task automatic wait_quiet(int limit, string what);
+    int waited = 0;
+    int done_seen = blocks_done;
+    while (!traffic_quiet()) begin
+      @(posedge core_clk);
+      if (blocks_done != done_seen) begin
+        done_seen = blocks_done;
+        waited = 0;
+      end
+      if (++waited > limit)
+        bench_fatal($sformatf("%s: no block out for %0d core cycles, %0d blocks in flight (%0d not accepted), %0d %s",
+                              what, limit, score_queue.size() + mv_queue.size(), mv_queue.size(),
+                              read_bursts.size() + write_bursts.size() + responses.size(), "bursts outstanding"));
+    end
+  endtask
+
+  // Frames 0 and 1 of streams 0 and 1 run at 4 x 3 blocks, and GEOMETRY changes once both streams are idle. Each
+  // stream then starts its next frame without a FRAME write. That frame passes through, and the one after it
+  // reads it at the new size.
+  task automatic geometry_change_idle(int width, int height);
+    string what = $sformatf("hang after GEOMETRY changed to %0d x %0d with every stream idle", width, height);
+    int passed_before;
+    int passed_count;
+    longint references_before;
+    set_geometry(4, 3);
+    for (int s = 0; s < 2; s++) begin
+      set_stream(s, run_base(s), 15, 255);
+      set_frame(s, 'hFFFF, 0);
+    end
+    for (int frame = 0; frame < 2; frame++)
+      jobs.push_back(new_job(4'b0011, MV_RANDOM, 64, 0, 6));
+    gen_enable = 1;
+    wait_drain();
+
+    // frame without reference
+    // The next frame of every stream after a change of GEOMETRY passes through, which the model shows as HAVE
+    // cleared at the change.
+    set_geometry(width, height);
+    for (int s = 0; s < 4; s++)
+      model_have[s] = 0;
+    passed_before = blocks_done;
+    for (int index = 0; index < width * height; index++)
+      for (int s = 0; s < 2; s++) begin
+        block_record b = make_block(s, index == 0, rng.range(-64, 64), rng.range(-64, 64), 0);
+        if (b.use_ref || b.use_ref_either)
+          bench_fatal("bench sequencing: the frame after a change of GEOMETRY is modelled with a reference");
+        inputs_near_reference(b);
+      end
+    wait_quiet(10000, what);
+    wait_drain();
+    passed_count = blocks_done - passed_before;
+
+    // frame on it
+    references_before = reference_blocks;
+    jobs.push_back(new_job(4'b0011, MV_RANDOM, 64, 0, 6));
+    gen_enable = 1;
+    wait_quiet(10000, what);
+    wait_drain();
+    $display("GEOMETRY %0d x %0d with every stream idle: %0d blocks passed through, then %0d filtered", width, height,
+             passed_count, reference_blocks - references_before);
+    if (reference_blocks - references_before != 2 * width * height)
+      bench_error($sformatf("%0d blocks filtered in the second frame after GEOMETRY changed to %0d x %0d, expected %0d",
+                            reference_blocks - references_before, width, height, 2 * width * height));
+  endtask
+
+  // Data is undefined from a change of GEOMETRY under traffic until every block in flight has left, so those
+  // blocks are only counted and the port is held to the AXI4 rules alone. The queued frames are made at once,
+  // with the blocks a frame had before the change, and sent after it. Write-backs can follow the last output
+  // beat, so the window closes only after 300 core cycles without a new burst.
+  task automatic geometry_change_busy(int width, int height);
+    string what = $sformatf("hang after GEOMETRY changed to %0d x %0d under traffic", width, height);
+    int in_flight = score_queue.size();
+    longint start_cycle = core_cycle;
+    longint bursts_seen;
+    gen_enable = 0;
+    while (jobs.size() > 0)
+      generator_step();
+    if (in_flight == 0)
+      bench_fatal("bench sequencing: no block in flight to change GEOMETRY under");
+    geometry_unsettled = 1;
+    make_writes_optional();
+    foreach (score_queue[i])
+      score_queue[i].count_only = 1;
+    foreach (pix_queue[i])
+      pix_queue[i].count_only = 1;
+    set_geometry(width, height);
+    do begin
+      wait_quiet(10000, what);
+      bursts_seen = reads_issued + writes_issued;
+      wait_core(300);
+    end while (!traffic_quiet() || reads_issued + writes_issued != bursts_seen);
+    expected_writes.delete();
+    write_order.delete();
+    mandatory_writes = 0;
+    geometry_unsettled = 0;
+    $display("GEOMETRY changed to %0d x %0d with %0d blocks accepted, all out and answered %0d core cycles later",
+             width, height, in_flight, core_cycle - start_cycle);
+  endtask
+
+  // Frame 0 of stream 0 is written and answered, and GEOMETRY changes to 8 x 3 once the descriptor of block
+  // block_index of frame 1, which reads frame 0, has been accepted.
+  task automatic geometry_change_in_frame(int block_index);
+    block_record marked;
+    int waited = 0;
+    set_geometry(4, 3);
+    set_stream(0, run_base(0), 15, 255);
+    set_frame(0, 'hFFFF, 0);
+    jobs.push_back(new_job(4'b0001, MV_RANDOM, 64, 0, 6));
+    gen_enable = 1;
+    wait_drain();
+    for (int index = 0; index < 12; index++) begin
+      block_record b = make_block(0, index == 0, rng.range(-64, 64), rng.range(-64, 64), 6);
+      if (index == block_index)
+        marked = b;
+    end
+    while (!marked.accepted) begin
+      @(posedge core_clk);
+      if (++waited > 20000)
+        bench_fatal($sformatf("the descriptor of block %0d of frame 1 of stream 0 was not accepted", block_index));
+    end
+    geometry_change_busy(8, 3);
+  endtask
+
+  // Streams 0 to 3 have three frames each queued, and GEOMETRY changes to 4 x 4, 4 x 5 or 4 x 6 some 2 to 8 us
+  // into the traffic. The write is started as the last block of frame 0 or 1 of a stream begins to enter, so it
+  // lands before the write-backs of that block, which complete granules that the next frame reads.
+  task automatic geometry_change_four_streams();
+    int waited = 0;
+    set_geometry(4, 3);
+    for (int s = 0; s < 4; s++) begin
+      set_stream(s, run_base(s), 15, 255);
+      set_frame(s, 'hFFFF, 0);
+    end
+    for (int frame = 0; frame < 3; frame++)
+      jobs.push_back(new_job(4'hF, MV_RANDOM, 64, 0, 6));
+    gen_enable = 1;
+    wait_core(rng.range(2000, 8000));
+    while (!(pix_queue.size() > 0 && pix_queue[0].bx == 3 && pix_queue[0].by == 2 && pix_queue[0].frame_number < 2
+             && pix_queue[0].in_count > 0) && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    geometry_change_busy(4, rng.range(4, 6));
+  endtask
+
+  // The block must go on after the changes: a frame of every stream passes through and the next one is filtered.
+  task automatic geometry_changes_under_traffic();
+    longint references_before;
+    geometry_change_in_frame(rng.range(0, 3));
+    geometry_change_in_frame(rng.range(4, 7));
+    geometry_change_in_frame(rng.range(8, 11));
+    geometry_change_four_streams();
+
+    // traffic after
+    set_geometry(4, 3);
+    for (int s = 0; s < 4; s++)
+      set_frame(s, 'hFFFF, 0);
+    references_before = reference_blocks;
+    for (int frame = 0; frame < 2; frame++)
+      jobs.push_back(new_job(4'hF, MV_RANDOM, 64, 0, 6));
+    gen_enable = 1;
+    wait_quiet(10000, "hang in the frames after the changes of GEOMETRY under traffic");
+    wait_drain();
+    if (reference_blocks - references_before != 4 * 12)
+      bench_error($sformatf("%0d blocks filtered in the frames after the changes of GEOMETRY, expected 48",
+                            reference_blocks - references_before));
   endtask
 
   task automatic run_capture_mode();
