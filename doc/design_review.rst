@@ -12,7 +12,9 @@ the first placement.
 Rows E1 to E5 come from the review of the release 1.2 plan (spare cells, the ECO route and the
 filter bypass carried in by a metal-only ECO). Rows B1 to B6 come from a second review of the filter
 bypass alone, against the requirements, its change to the interface specification and its plan. Rows
-that no run has covered yet say so.
+F1 to F7 are faults of release 1.2's RTL, seen at the ports in RTL simulation at the rated clocks
+(F7 by reading the RTL); their mends are release 1.3, and each bench test named fails on release
+1.2's RTL. Rows that no run has covered yet say so.
 
 The last column names the bench run (by its ``+test`` plusarg), the model or the flow run that
 covers each row, and its result. Flow figures are from run release_1_1, which took RTL 6bcf8a8
@@ -449,9 +451,77 @@ typical-only views and are estimates.
        make then rebuilds the base with the bypass synthesized, so the ECO no longer starts from the
        signed-off base, and the base cannot be rebuilt as it was frozen.
      - serious
-     - rtl/ holds release 1.2. The base is built from a copy in build/base with
-       eco/bypass.patch taken out (make base-source), and each database has its own sign-off
-       variant (signoff/tnr_base.toml and signoff/tnr_eco.toml), both including the locked limits.
-       The ECO variant's [frozen] table starts from the base's final database.
-     - make base-source gives release 1.1's rtl/, tb/ and model/ file for file. make
-       signoff of both variants from a clean checkout: not yet run.
+     - In release 1.2 the base was built from a copy in build/base with eco/bypass.patch taken out,
+       and each database had its own sign-off variant with a [frozen] table for the ECO. Release
+       1.3 builds the RTL with the bypass directly, and that arrangement runs at c0eeead.
+     - make base-source gave release 1.1's rtl/, tb/ and model/ file for file (c0eeead). Both
+       release 1.2 databases: SIGNOFF PASS with --record and --release (runs base_1_2d, eco_1_2d).
+   * - F1
+     - A fab reset that the core sees between two rows of a sub-block with a reference: the earlier
+       rows used the reference, the later ones pass through, and the SAD of all four rows (the
+       passed rows counting zero) gives one weight for the whole sub-block. Rows leave neither
+       filtered nor as their input.
+     - serious
+     - ref_reader passes a pass-through flag with each beat, and a sub-block with any pass-through
+       row takes w = 0 in the filter stage, so it leaves whole as its input.
+     - fab_reset (fab_reset_inside_sub_block, 18 splits after rows 0 to 2, luma and chroma; blocks
+       in flight are compared, not only counted): pass on release 1.3.
+   * - F2
+     - A register access cut by a core reset 23 to 42 ns after its raising edge: the core reset
+       cleared the core's acknowledge while the request was still high, so the core performed the
+       access again after the release and reg_ack rose a second time with reg_req low. Each later
+       access took the previous one's acknowledge and data.
+     - serious
+     - The core half of the handshake (request synchronizer, pending access, acknowledge, read
+       data) takes the register reset through u_reg_reset_at_core, not the core reset, and reg_port
+       raises reg_ack only for its open request.
+     - reg_reset (register_access_cut, 20 reads and 20 writes, reset swept over the window, timed
+       follow-ups): pass on release 1.3.
+   * - F3
+     - A read that overlaps a core reset returned 0: the reset cleared ring control's read data
+       while the acknowledge was still in reg_port's synchronizer.
+     - serious
+     - As F2: the read data is reset by the register reset alone and is loaded only for a new
+       access.
+     - reg_reset (geometry_read_cut, 30 reads with the reset swept from 0 to 60 ns): pass on
+       release 1.3.
+   * - F4
+     - A software reference written into a slot whose tiles are still cached, then VALID_CMD and
+       FRAME: the next frame hit the old tiles and was filtered against them.
+     - serious
+     - VALID_CMD drops the stream's cached lines of its slot through the frame-start drop
+       register, and the drop wakes FC.
+     - smoke_ring (valid_cmd_over_cached_slot, all 20 tiles read again, all 12 blocks filtered
+       against the new content): pass on release 1.3.
+   * - F5
+     - GEOMETRY changed while all streams are idle, then a frame start without a FRAME write:
+       use_ref came from the old frame's completion, and the fetch engine waited forever on granule
+       bits that the old geometry never set.
+     - serious
+     - A GEOMETRY write that changes W or H clears HAVE and use_ref for every stream, so the next
+       frame passes through (Awash-TNR interface, Frame ring).
+     - smoke_ring (geometry_change_idle to 8 x 3 and 4 x 6: the next frame leaves as its input,
+       the one after is filtered): pass on release 1.3.
+   * - F6
+     - GEOMETRY changed while streams are busy: blocks in flight waited on granule bits that no
+       write sets under the new geometry, and the block hung.
+     - serious
+     - Every validity check of a slot written before the change is answered as set until that
+       slot's next frame start (slot_stale in ring control), so blocks in flight leave with
+       undefined data.
+     - divergent (geometry_changes_under_traffic: one stream with the change after block k, four
+       streams with queued frames; afterwards a pass-through and a filtered frame of every
+       stream): pass on release 1.3.
+   * - F7
+     - The core reset reached fab-side AXI state as data through the asynchronous assertion of a
+       reset synchronizer (draining, and the FIFO valids through their reset synchronizers), so it
+       could reach some D pins before a fab_clk edge and others after it, and RREADY and BREADY
+       changed between fab_clk edges. The crossing check's reset scheme waived these paths.
+     - serious
+     - Each side of the bridge sees the other side's reset as a level through a two-flop
+       synchronizer, the FIFOs take no asynchronous input, and the reset scheme lists only the
+       three reset ports. The fab side sees a core reset at the second to fourth fab_clk edge
+       (Awash-TNR interface, Core reset alone).
+     - core_reset (core_reset_under_axi_load, 12 resets with a ready low and AR, AW or W on
+       offer; every AXI output changes only at a fab_clk edge): pass on release 1.3. Sign-off's
+       crossings check on release 1.3's layout: run release_1_3.
