@@ -175,6 +175,16 @@ stage after the tree reads global-route parasitics. Overflow is the global route
      - 0 router violations
      - 104,159 at global route
      - 289.7 x 193.3
+   * - trial_1_3 (release 1.2's RTL with the bypass synthesized, 6 threads)
+     - 0a3f936
+     - global route
+     - -3.9 / -8.7 (global route)
+     - +73.2
+     - +13.7 (FF, func)
+     - 0
+     - n/a
+     - 104,310 at global route
+     - 289.7 x 193.3
 
 Records:
 
@@ -277,3 +287,7 @@ Records:
 * ``clean_1_2.rst``: a clean clone of c81780b rebuilt synthesis to the first functional ECO
   round, each database equal byte for byte to base_1_2d's (7_route.odb and 7_eco_func1.odb
   included); the later rounds and stages not rebuilt. No picture: its databases are base_1_2's.
+* ``trial_1_3.rst``: release 1.2's RTL with the filter bypass synthesized and placed with the rest
+  (no spare-cell ECO), to global route: -3.9 ps setup at SS and +13.7 ps hold at FF on the
+  global-route estimate, in the range of base_1_2's; stages 1.4 to 1.8 times faster on this
+  machine. No picture: it did not reach detailed route.
