@@ -2024,6 +2024,7 @@ module tnr_tb;
     longint unsigned base = 40'h12_3456_7800;
     reg_scribble = 1;
     check_reset_values();
+    valid_cmd_drop_case();
     set_geometry(4, 3);
     set_stream(1, base, 14, 255);
     reg_write(ADDR_GEOMETRY, 32'hFF03_FF04);
@@ -2167,7 +2168,85 @@ module tnr_tb;
     if (bypass_blocks - bypassed_before < 24 || bypass_distinct_blocks - distinct_before < 8)
       bench_error($sformatf("stream 1 under back-pressure: %0d bypassed blocks with a reference, %0d changed by filtering",
                             bypass_blocks - bypassed_before, bypass_distinct_blocks - distinct_before));
+    ar_queue_full_case();
     check_register_file();
+  endtask
+
+  // READ QUEUE AND CACHE DROP CASES
+
+  // ARREADY is held low while every stream starts a frame on a dropped slot with scattered vectors, so more reads
+  // are issued than the path to the AR pins holds (six). The waiting reads leave back to back at the release, and
+  // the AXI checks and the drain then show a read that was lost or offered twice.
+  task automatic ar_queue_full_case();
+    int ready_before = arready_pct;
+    longint reads_before;
+    int waited = 0;
+    resident_streams(4'hF, 4, 3, 14);
+    arready_pct = 0;
+    for (int index = 0; index < 2; index++)
+      for (int s = 0; s < 4; s++)
+        void'(make_block(s, index == 0, rng.range(-160, 160), rng.range(-160, 160), 8));
+    while (!axi_arvalid) begin
+      @(posedge core_clk);
+      if (++waited > 2000)
+        bench_fatal("no read offered for the blocks held behind ARREADY");
+    end
+    wait_core(300);
+
+    // release
+    arready_pct = 100;
+    @(posedge fab_clk);
+    reads_before = reads_issued;
+    repeat (8)
+      @(posedge fab_clk);
+    #0.1;
+    $display("%0d reads taken in the first 8 fab_clk cycles after ARREADY was held low for 300 core cycles",
+             reads_issued - reads_before);
+    // Fewer than five means reads were lost from the queue, or the case no longer fills it.
+    if (reads_issued - reads_before < 5)
+      bench_error($sformatf("only %0d reads offered in the 8 fab_clk cycles after ARREADY rose, fewer than a full AR queue",
+                            reads_issued - reads_before));
+    wait_drain(30000);
+    arready_pct = ready_before;
+  endtask
+
+  // Stream 3 caches luma tiles (5, 1) and (1, 5) of slot 0, which share a cache set, and a block of stream 2 is
+  // looked up after them. A new reference is then written to the slot and marked by VALID_CMD, so the next frame
+  // must read both tiles again and be filtered against the new data.
+  task automatic valid_cmd_drop_case();
+    block_record first;
+    longint unsigned tiles[2];
+    set_geometry(6, 6);
+    for (int s = 2; s < 4; s++) begin
+      set_stream(s, run_base(s), 15, 255);
+      set_frame(s, 0, 1);
+      make_resident(s, 0);
+    end
+    tile_reads.delete();
+    count_tile_reads = 1;
+    first = make_block(3, 1, 320, 64, 6);
+    void'(make_block(3, 0, 0, 320, 6));
+    void'(make_block(2, 1, 0, 0, 6));
+    wait_drain(20000);
+    tiles[0] = first.luma_read + (longint'(6 * 1 + 5) << 8);
+    tiles[1] = first.luma_read + (longint'(6 * 5 + 1) << 8);
+
+    // new reference in slot 0
+    for (longint offset = 0; offset < 36 * 256; offset += 16)
+      memory.write_word(first.luma_read + offset, ~memory.read_word(first.luma_read + offset), 16'hFFFF);
+    for (longint offset = 0; offset < 18 * 256; offset += 16)
+      memory.write_word(first.chroma_read + offset, ~memory.read_word(first.chroma_read + offset), 16'hFFFF);
+    make_resident(3, 0);
+    set_frame(3, 0, 1);
+    void'(make_block(3, 1, 320, 64, 6));
+    void'(make_block(3, 0, 0, 320, 6));
+    wait_drain(20000);
+    foreach (tiles[i])
+      if (!tile_reads.exists(tiles[i]) || tile_reads[tiles[i]] != 2)
+        bench_error($sformatf("tile %010h of stream 3 slot 0 read %0d times, expected once before VALID_CMD and once after",
+                              tiles[i], tile_reads.exists(tiles[i]) ? tile_reads[tiles[i]] : 0));
+    count_tile_reads = 0;
+    tile_reads.delete();
   endtask
 
   task automatic run_axi_error();
