@@ -417,10 +417,13 @@ if {$repair_slew} {
     odb::dbInst_destroy $gate
     odb::dbNet_destroy $gate_net
   }
+  # A tie left without a load goes, unless its net drives a port: the constant AXI outputs are such
+  # nets, and destroying one left its port without a net, on which repair_design then stopped
+  # (ORD-2008, run release_1_3).
   foreach tie [$block getInsts] {
     if {[regexp {^TIE(HI|LO)} [[$tie getMaster] getName]] && [string match eco_tie_* [$tie getName]] == 0} {
       set tie_net [[output_iterm $tie] getNet]
-      if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+      if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
         odb::dbInst_destroy $tie
         odb::dbNet_destroy $tie_net
       }
