@@ -1,0 +1,85 @@
+===========
+release_1_3
+===========
+
+The release run of release 1.3: a clone of main at 74e2030 (the RTL with all seven mends; later
+commits change the bench, documents and proofs only) with an empty build/, ``make final THREADS=8
+ROUTE_THREADS=11 ECO_THREADS=12``. The whole sign-off run was to follow on the final database, with
+the bench of fec7f62 pulled into the clone first (no stage input changes between the two commits).
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - peak
+     - result
+   * - synthesis
+     - 104 s
+     - 0.4 GB
+     - 81,478 cells, 27,600 um2; eight asynchronous-reset flops (the four reset synchronizers)
+   * - floorplan, power grid, scan swap
+     - 12 s, 91 s, 9 s
+     - 1.8 GB
+     - core 289.710 x 193.320 um, die 294.030 x 197.640 um (58,111 um2)
+   * - placement
+     - 374 s
+     - 2.4 GB
+     - 94,936 cells (15,221 flops), utilization 53.5%; core_clk -38.5 ps at SS on placement
+       estimates, before the clock tree
+   * - clock tree
+     - 823 s
+     - 2.2 GB
+     - core_clk setup -0.9 ps on one endpoint at SS, hold +14.4 ps at FF
+   * - shift-mode hold
+     - 173 s
+     - 2.2 GB
+     - scan_clk hold +14.4 ps at SS
+   * - global route (repair, shift-mode hold, check)
+     - 557 s, 220 s, 119 s
+     - 3.1 GB
+     - overflow 0 (15.07% of the resource); core_clk setup -22.7 ps on 79 endpoints at SS in the
+       check's own global route (+0.2 ps after the repair step), hold +13.1 ps at FF; 104,082
+       cells, utilization 54.9%
+   * - detailed route, 11 threads
+     - 3,053 s
+     - 37.5 GB
+     - 0 violations (30,191, 4,841, 3,525, ..., 2, 6, 0 by iteration); 567,508 um of wire
+   * - first functional ECO round, repair
+     - 186 s, stopped
+     - 3.9 GB
+     - before: setup +10.0 ps at SS, hold +1.8 ps at FF, 31 slew misses, on extracted parasitics
+
+The worst path in the global-route check runs from the pix_out_ready port through the pixel
+output's load enable to the 32 data flops: the enable logic (AND3, NOR2, AO21) was placed about
+113 um west of the pin and of the data flops, and its net was routed through a wire buffer. The
+repair step before it read +0.2 ps on its own global route. Extraction after detailed route read
++10.0 ps at SS, so detailed route gained what it usually does over the estimate.
+
+The first ECO round stopped
+===========================
+
+The first functional round takes the slew branch (31 pins over the limit on extracted parasitics,
+among them u_axi_bridge.u_w_fifo.storage[7][3]/SI at 431 ps, which the global-route check had
+shown too). Its session then ended with exit status 1 inside repair_design, with no Tcl error::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+    [CRITICAL ORD-2008] unknown master term type
+    ... (eight times, one per thread)
+
+It stopped the same way at 1 and 8 threads, with placement estimates made before repair_design,
+without the incremental global route and without the clock-mux step. A session of its own on the
+same database and SPEF, with scan enable left free and the round's timing queries, ran
+repair_design to the end. What was left was the branch's own edit before repair_design: after
+splitting constant nets, it destroys every tie cell whose net has no other instance pin, with the
+net. 34 tie cells of 7_route.odb drive a constant AXI output port alone (axi_arlen and the others
+that the sign-off configuration allows as constant outputs), so the branch destroyed their nets
+and left 34 ports without one, which repair_design met first. Earlier releases never took this
+branch on a routed database (base_1_2d's rounds read no slew miss).
+
+Fix (59082d7): a tie cell whose net drives a port is kept. With it the round's repair_design
+inserted 3 buffers on 3 nets and went on to the setup and hold repair. The rounds were restarted
+from 7_route.odb, whose stage hash did not change.
