@@ -185,6 +185,16 @@ stage after the tree reads global-route parasitics. Overflow is the global route
      - n/a
      - 104,310 at global route
      - 289.7 x 193.3
+   * - release_1_3 (clean clone of 74e2030, 8 threads, router at 11, ECO routes at 12)
+     - 74e2030
+     - detailed route and the functional ECO rounds (shift-mode rounds, GDS and sign-off running)
+     - +12.6 / 0 (flow extraction after the functional rounds; +10.0 after detailed route)
+     - +60.1 (global route)
+     - +12.0 (FF, func, after the functional rounds)
+     - 0 (15.07% of the resource)
+     - 0 router violations
+     - 104,082 at global route
+     - 289.7 x 193.3
 
 Records:
 
@@ -291,3 +301,7 @@ Records:
   (no spare-cell ECO), to global route: -3.9 ps setup at SS and +13.7 ps hold at FF on the
   global-route estimate, in the range of base_1_2's; stages 1.4 to 1.8 times faster on this
   machine. No picture: it did not reach detailed route.
+* ``release_1_3.rst``: the release run of release 1.3 from a clean clone: routed with 0 violations
+  in 51 minutes (37.5 GB); its first functional ECO round stopped in repair_design (ORD-2008) because
+  the round's slew branch destroyed the ties of the 34 constant AXI outputs with their nets (fixed in
+  59082d7); the functional rounds then left setup +12.6 ps at SS and hold +12.0 ps at FF.

@@ -48,10 +48,21 @@ Stages
      - 3,053 s
      - 37.5 GB
      - 0 violations (30,191, 4,841, 3,525, ..., 2, 6, 0 by iteration); 567,508 um of wire
-   * - first functional ECO round, repair
+   * - first functional ECO round, repair (first attempt)
      - 186 s, stopped
      - 3.9 GB
      - before: setup +10.0 ps at SS, hold +1.8 ps at FF, 31 slew misses, on extracted parasitics
+   * - first functional ECO round (after the fix below)
+     - repair 429 s, route 1,329 s at 12 threads
+     - 6.2 GB, 10.1 GB
+     - slew: 3 buffers on 3 nets; setup +18.6 ps after one sizing pass; 81 cells added or resized;
+       route 9 passes, 0 violations at the end, 29 of 97,109 untouched wires changed
+   * - second functional ECO round
+     - repair 332 s, route 734 s, report 140 s
+     - 6.9 GB
+     - before: setup +12.3 ps, hold +7.5 ps, no slew miss; 7 delay buffers at SRAM write-data and
+       scan inputs; after: setup +12.6 ps at SS, hold +12.0 ps at FF, no slew or capacitance miss;
+       24 of 97,252 untouched wires changed
 
 The worst path in the global-route check runs from the pix_out_ready port through the pixel
 output's load enable to the 32 data flops: the enable logic (AND3, NOR2, AO21) was placed about
