@@ -63,6 +63,11 @@ Stages
      - before: setup +12.3 ps, hold +7.5 ps, no slew miss; 7 delay buffers at SRAM write-data and
        scan inputs; after: setup +12.6 ps at SS, hold +12.0 ps at FF, no slew or capacitance miss;
        24 of 97,252 untouched wires changed
+   * - shift-mode ECO rounds
+     - repair 163 s, route 926 s; repair and route 276 s
+     - 10.8 GB, 5.5 GB
+     - scan_clk hold at FF -2.3 ps before, 127 hold buffers, +8.8 ps after the first round (4 of
+       97,151 untouched wires changed); 9 delay buffers, +14.0 ps after the second (0 changed)
 
 The worst path in the global-route check runs from the pix_out_ready port through the pixel
 output's load enable to the 32 data flops: the enable logic (AND3, NOR2, AO21) was placed about

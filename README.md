@@ -50,9 +50,9 @@ clone of 74e2030 with an empty build/) routed with no violation in 51 minutes at
 the round's slew branch had destroyed the tie cells of the 34 constant AXI outputs with their nets.
 The branch now keeps a tie whose net drives a port (59082d7). With it the two functional rounds
 left setup +12.6 ps at SS, hold +12.0 ps at FF and no slew or capacitance miss on extracted
-parasitics, and the shift-mode rounds followed. GDS, the sign-off run and the project's checks on
-the final database had not finished when these figures were taken, so nothing of release 1.3's
-layout is signed off.
+parasitics, and the shift-mode rounds took scan_clk hold at FF from -2.3 to +14.0 ps. The final
+stage, GDS, the sign-off run and the project's checks on the final database had not finished when
+these figures were taken, so nothing of release 1.3's layout is signed off.
 
 On release 1.3's RTL and bench, `signoff run signoff/tnr.toml --only lock,design,bench,coverage,mutants`
 passes (run fn_all at fec7f62): 12 of 12 bench runs, 18 of 18 items, 3.533 samples a cycle with a
@@ -75,7 +75,7 @@ holds what its run has measured so far.
 | sign-off verdict | SIGNOFF PASS with --record, then --release | not run | SIGNOFF PASS, 28 checks (--record); SIGNOFF PASS, 29 checks (--release, record 22 of 22) | SIGNOFF PASS, 29 checks (--record); SIGNOFF PASS, 30 checks (--release, record 22 of 22) | signoff run | met (release 1.2) |
 | setup, func, SS / TT / FF | >= 0; base >= +15.5 ps at SS | +12.6 ps at SS after the functional ECO rounds (flow extraction; +10.0 ps after detailed route) | +19.6 / +153.2 / +213.3 ps | +20.5 / +154.3 / +213.6 ps | sign-off slack | met (release 1.2) |
 | hold, func, SS / TT / FF | >= 0; base >= +10 ps at FF | +12.0 ps at FF after the functional ECO rounds (flow extraction; +1.8 ps after detailed route) | +30.0 / +19.6 / +14.0 ps | +30.1 / +19.7 / +10.4 ps | sign-off slack | met (release 1.2) |
-| hold, shift, SS / TT / FF | >= 0; base >= +10 ps at FF | not run | +30.0 / +19.6 / +14.0 ps; removal +58.4 / +32.5 / +17.0 ps | +30.1 / +19.7 / +9.8 ps; removal +58.2 / +33.0 / +17.3 ps | sign-off slack | met (release 1.2) |
+| hold, shift, SS / TT / FF | >= 0; base >= +10 ps at FF | +14.0 ps at FF after the shift-mode ECO rounds (flow extraction) | +30.0 / +19.6 / +14.0 ps; removal +58.4 / +32.5 / +17.0 ps | +30.1 / +19.7 / +9.8 ps; removal +58.2 / +33.0 / +17.3 ps | sign-off slack | met (release 1.2) |
 | slew, capacitance | Liberty limits | no miss after the functional ECO rounds (31 slew misses after detailed route) | no pin over (worst slew 301.8 of 320 ps at FF) | no pin over (worst slew 301.8 of 320 ps at FF) | sign-off electrical | met (release 1.2) |
 | power at full load | reported | not run | 82.16 mW at TT (macros 43.29, clock 11.38, leakage 1.94 mW) | 82.17 mW at TT (macros 43.29, clock 11.39, leakage 1.94 mW) | sign-off power | estimate (release 1.2) |
 | static IR drop | <= 3% per rail | not run | VDD 2.01% (14.1 mV), VSS 2.24% (15.7 mV) | VDD 2.01% (14.1 mV), VSS 2.24% (15.7 mV) | sign-off ir | met, estimate (release 1.2) |
@@ -153,8 +153,8 @@ ECO database on release 1.2's base.
 
 ## Open items
 
-- Release 1.3 is not signed off: run release_1_3's shift-mode ECO rounds, GDS, `make -j 2 signoff`
-  and the project's checks on its final database had not finished when these figures were taken.
+- Release 1.3 is not signed off: run release_1_3's final stage, GDS, `make -j 2 signoff` and the
+  project's checks on its final database had not finished when these figures were taken.
 - The global-route check of release_1_3 read -22.7 ps on the path from pix_out_ready to the pixel
   output's data flops, whose enable logic was placed 113 um from its pin; detailed route read
   +10.0 ps, and the ECO rounds' setup margin is 18 ps.
