@@ -3198,13 +3198,21 @@ module tnr_tb;
 
   // AXI outputs come from fab_clk flops, so they change only in the time step of a rising fab_clk edge. The drop of
   // the valids and readies at fab_rst_n is the one exception.
+  // The change is judged 1 ps later from a block of its own: a fork here stops Verilator's --trace-saif
+  // build (internal error in V3Localize), which the idle-power bench uses.
+  real axi_change_after_edge;
+  bit axi_change_seen;
+
   always @(axi_outputs)
     if (!fab_rst_n || test_mode || $realtime < REG_RESET_NS || $realtime == fab_rise_time)
       axi_outputs_at_edge = axi_outputs;
-    else
-      fork
-        judge_axi_change($realtime - fab_rise_time);
-      join_none
+    else begin
+      axi_change_after_edge = $realtime - fab_rise_time;
+      axi_change_seen = !axi_change_seen;
+    end
+
+  always @(axi_change_seen)
+    judge_axi_change(axi_change_after_edge);
 
   // One access, raised just after the next reg_clk edge. With timed set, reg_ack must rise at the 2nd to 4th edge
   // after the raising edge and fall at the 2nd to 4th after the lowering edge. An access raised while the core
