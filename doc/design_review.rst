@@ -524,4 +524,4 @@ typical-only views and are estimates.
        (Awash-TNR interface, Core reset alone).
      - core_reset (core_reset_under_axi_load, 12 resets with a ready low and AR, AW or W on
        offer; every AXI output changes only at a fab_clk edge): pass on release 1.3. Sign-off's
-       crossings check on release 1.3's layout: run release_1_3.
+       crossings check on run release_1_3's layout: pass, 5 of 5.

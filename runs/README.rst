@@ -187,13 +187,13 @@ stage after the tree reads global-route parasitics. Overflow is the global route
      - 289.7 x 193.3
    * - release_1_3 (clean clone of 74e2030, 8 threads, router at 11, ECO routes at 12)
      - 74e2030
-     - detailed route and the functional ECO rounds (shift-mode rounds, GDS and sign-off running)
-     - +12.6 / 0 (flow extraction after the functional rounds; +10.0 after detailed route)
-     - +60.1 (global route)
-     - +12.0 (FF, func, after the functional rounds)
+     - the whole flow and the whole sign-off run (--record): SIGNOFF FAIL, 26 passed, rtl failed
+     - +9.7 / 0 (sign-off, SS)
+     - +68.1 (flow final report)
+     - +14.0 (FF, func and shift, sign-off)
      - 0 (15.07% of the resource)
-     - 0 router violations
-     - 104,082 at global route
+     - 0 router violations; deck 0 violations
+     - 104,304
      - 289.7 x 193.3
 
 Records:
@@ -304,4 +304,6 @@ Records:
 * ``release_1_3.rst``: the release run of release 1.3 from a clean clone: routed with 0 violations
   in 51 minutes (37.5 GB); its first functional ECO round stopped in repair_design (ORD-2008) because
   the round's slew branch destroyed the ties of the 34 constant AXI outputs with their nets (fixed in
-  59082d7); the functional rounds then left setup +12.6 ps at SS and hold +12.0 ps at FF.
+  59082d7); sign-off with --record: SIGNOFF FAIL, 26 checks passed and rtl failed (final netlist
+  against the RTL), every project check passed. Its picture is the final layout,
+  ``release_1_3.png``.

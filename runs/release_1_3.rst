@@ -4,8 +4,10 @@ release_1_3
 
 The release run of release 1.3: a clone of main at 74e2030 (the RTL with all seven mends; later
 commits change the bench, documents and proofs only) with an empty build/, ``make final THREADS=8
-ROUTE_THREADS=11 ECO_THREADS=12``. The whole sign-off run was to follow on the final database, with
-the bench of fec7f62 pulled into the clone first (no stage input changes between the two commits).
+ROUTE_THREADS=11 ECO_THREADS=12``. The ECO rounds ran at 59082d7 (the tie fix below), and the clone
+was then at 59082d7 for ``make -j 2 signoff THREADS=8 ROUTE_THREADS=11 ECO_THREADS=12
+SIGNOFF_FLAGS=--record``; no stage input before the ECO rounds changed between the two commits.
+Its picture is the final layout, ``release_1_3.png``.
 
 Stages
 ======
@@ -99,3 +101,46 @@ branch on a routed database (base_1_2d's rounds read no slew miss).
 Fix (59082d7): a tie cell whose net drives a port is kept. With it the round's repair_design
 inserted 3 buffers on 3 nets and went on to the setup and hold repair. The rounds were restarted
 from 7_route.odb, whose stage hash did not change.
+
+Final stage and sign-off
+========================
+
+The final stage took 264 s: 104,304 cells (14,173 buffers, SLVT 1.0%), cell area 13,754.5 um2,
+utilization 55.0%, flow extraction setup +12.7 ps at SS and hold +12.3 ps at FF. The sign-off run
+(--record, 22:06 to 22:55 UTC) ended::
+
+    SIGNOFF FAIL tnr (not signed off): 26 passed; failed: rtl; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - sign-off figure
+   * - setup, func, SS / TT / FF
+     - +9.7 / +123.8 / +186.9 ps
+   * - hold, func and shift, SS / TT / FF
+     - +34.6 / +21.0 / +14.0 ps
+   * - slack, electrical, corners, drc, routing, lvs, crossings, equiv, gatesim, bench
+     - pass (45 of 45, 13 of 13, 11 of 11, 0 violations, 6 of 6, 7 of 7, 5 of 5, 6 of 6, 24 of 24,
+       18 of 18)
+   * - IR drop, power
+     - 2.23% (15.6 mV); 82.17 mW at TT (macros 43.29, clock 11.33, leakage 1.94 mW), estimates
+   * - rtl (final netlist against the RTL)
+     - fail: 15 of 348 outputs (axi_wstrb) and 76 of 1,742 macro inputs unmatched, 249 registers
+       differ (tile_cache fill_data 128, fetch_engine bucket 54, ...), 2,662 registers unmatched,
+       10 undecided; clocks and resets 13,179 of 13,179 proved
+
+The crossings check passed with the reset scheme narrowed to the three reset ports. gatesim ran the
+twelve bench runs on the final netlist and passed, and equiv proved the synthesized netlist equal
+to the RTL, so the rtl failure sits between the synthesized and the final netlist, or in how the
+check pairs their registers. Its cause was not found before the session ended. The figures were
+written to the clone's runs/signoff.csv by --record and are not committed, since the run failed.
+
+The project's checks ran beside it (make signoff-checks): scan-shift 8 of 8 chains, reset-xcheck
+12 outputs known, clock-figures (core_clk insertion 315.2 ps at SS and 210.0 ps at FF, skew 40.0 ps at SS and 43.1 ps at FF, gate input
+spread 0.7 ps), utilization 55.0%, SLVT 1.1%, enable rule FC 2, BL 2, WB 2, RC 1 gates, view-check
+22 of 22, spare-table 1,168 spares in 61 clusters unchanged from placement: all passed.
+idle-power failed to build its bench (Verilator internal error at a fork in the bench's AXI
+timing check with --trace-saif); with that check rewritten (813f6e7) it passed on the same
+database: 6.71% (5.260 of 78.344 mW).
