@@ -45,6 +45,18 @@ foreach macro $::env(MACRO_MASTERS) {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(TOP)
 
+# MEMORIES AS WORDS
+# Each array is mapped to one register per word before synthesis can merge words into wider ones,
+# so that every flop keeps the name of its array element (fill_data[7][126], not fill_data[1][382]).
+# The sign-off comparison of the final netlist with the RTL pairs registers by those names; with
+# merged words it paired wrong elements and failed (run release_1_3).
+# ('proc' is also a Tcl command, hence the yosys prefix.)
+yosys proc
+opt_clean
+memory_collect
+memory_map
+opt_clean
+
 # Kit cells instantiated by the wrappers (clock gates, clock muxes) must come through untouched.
 setattr -set keep 1 t:*_ASAP7_75t_*
 
