@@ -132,9 +132,9 @@ utilization 55.0%, flow extraction setup +12.7 ps at SS and hold +12.3 ps at FF.
        10 undecided; clocks and resets 13,179 of 13,179 proved
 
 The crossings check passed with the reset scheme narrowed to the three reset ports. gatesim ran the
-twelve bench runs on the final netlist and passed, and equiv proved the synthesized netlist equal
-to the RTL, so the rtl failure sits between the synthesized and the final netlist, or in how the
-check pairs their registers. Its cause was not found before the session ended. The figures were
+twelve bench runs on the final netlist and passed, and equiv proved the final netlist equal to the
+synthesized one. The rtl failure's cause was found later (``rtl_names.rst``): synthesis had merged
+array words, and the check paired the merged words' flops with the wrong RTL elements by name. The figures were
 written to the clone's runs/signoff.csv by --record and are not committed, since the run failed.
 
 The project's checks ran beside it (make signoff-checks): scan-shift 8 of 8 chains, reset-xcheck
