@@ -14,7 +14,8 @@ filter bypass carried in by a metal-only ECO). Rows B1 to B6 come from a second 
 bypass alone, against the requirements, its change to the interface specification and its plan. Rows
 F1 to F7 are faults of release 1.2's RTL, seen at the ports in RTL simulation at the rated clocks
 (F7 by reading the RTL); their mends are release 1.3, and each bench test named fails on release
-1.2's RTL. Rows that no run has covered yet say so.
+1.2's RTL. Row G1 is a failure of release 1.3's first sign-off run (run release_1_3) and its
+cause. Rows that no run has covered yet say so.
 
 The last column names the bench run (by its ``+test`` plusarg), the model or the flow run that
 covers each row, and its result. Flow figures are from run release_1_1, which took RTL 6bcf8a8
@@ -525,3 +526,15 @@ typical-only views and are estimates.
      - core_reset (core_reset_under_axi_load, 12 resets with a ready low and AR, AW or W on
        offer; every AXI output changes only at a fab_clk edge): pass on release 1.3. Sign-off's
        crossings check on run release_1_3's layout: pass, 5 of 5.
+   * - G1
+     - Synthesis merged the words of arrays (the tile cache's fill data, line owners and fill
+       entries, the fetch engine's age matrix, the blend lanes' hold registers) before mapping them
+       to flops, so their flops were named after merged words (``fill_data[1][k]``). Sign-off's rtl
+       check pairs registers by name and failed on release 1.3's final netlist: 249 registers
+       differ, 2,662 unmatched.
+     - serious
+     - Synthesis maps each array to one register per word right after elaboration, so every flop
+       keeps its element's name (e1dd8bd). The smaller die moved the IR check's supply points,
+       written again by make power-sources.
+     - Sign-off's rtl check alone on the new synthesized netlist: pass, 7 of 7, 714 s (run
+       rtl_names). On a final netlist: not yet run.
