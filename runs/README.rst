@@ -307,3 +307,9 @@ Records:
   59082d7); sign-off with --record: SIGNOFF FAIL, 26 checks passed and rtl failed (final netlist
   against the RTL), every project check passed. Its picture is the final layout,
   ``release_1_3.png``.
+* ``release_1_3b.rst``: the release run of release 1.3 after the synthesis mend of run rtl_names,
+  from a clean clone of 16c71de with an empty build/: routed with 0 violations in 51 minutes at 11
+  threads (37.5 GB), four ECO rounds (functional setup +18.6 ps at SS, hold +14.0 ps at FF);
+  sign-off with ``--record``: SIGNOFF PASS (28 checks, rtl 7 of 7 on the final netlist), every
+  project check passed; sign-off with ``--release`` at 8abf751: SIGNOFF PASS (29 checks, record 22 of
+  22). Its picture is the final layout, ``release_1_3b.png``.
