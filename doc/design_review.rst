@@ -537,4 +537,6 @@ typical-only views and are estimates.
        keeps its element's name (e1dd8bd). The smaller die moved the IR check's supply points,
        written again by make power-sources.
      - Sign-off's rtl check alone on the new synthesized netlist: pass, 7 of 7, 714 s (run
-       rtl_names). On a final netlist: not yet run.
+       rtl_names). On run release_1_3b's final netlist, in its whole sign-off run: pass, 7 of 7
+       (348 of 348 outputs and 14,960 of 15,008 registers proved; the other 48, the AR FIFO's
+       words, rest on 64 random runs of 20,000 cycles with no difference).

@@ -105,8 +105,8 @@ Sign-off
 ========
 
 ``make -j 2 signoff THREADS=8 ROUTE_THREADS=11 ECO_THREADS=12 SIGNOFF_FLAGS=--record`` in the
-clone at 16c71de, 06:11 to 07:00 UTC, with the lock's folder beside the clone so that the lock
-check could compare. The sign-off run ended::
+clone at 16c71de, 06:11 to 07:00 UTC; the lock check compared the locked limits (2 of 2). The
+sign-off run ended::
 
     SIGNOFF PASS tnr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 

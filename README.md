@@ -9,11 +9,12 @@ macros and a 16-miss fetch engine keep the references resident; four validity ma
 32x32 granules of each frame ring slot have landed. It is one flat ASAP7 block at 1.0 GHz with 14
 SRAM macros and a regionally gated core_clk trunk.
 
-![Routed block](runs/release_1_3.png)
+![Routed block](runs/release_1_3b.png)
 
-Final layout of run release_1_3 (commit 74e2030, not signed off): the macro row along the north
-edge, with the fetch and cache logic (blue) under the tile data banks, the blend lanes (green),
-write-back (purple), ring control (yellow) and the AXI bridge (teal) by the south pin edge.
+Final layout of run release_1_3b (built at commit 16c71de, signed off): the macro row along the
+north edge, with the fetch and cache logic (blue) under the tile data banks, ring control (yellow)
+by the west pin edge, the blend lanes (green) to the east, write-back (purple) and the AXI bridge
+(teal) by the south pin edge.
 
 ## Release 1.3
 
@@ -42,57 +43,63 @@ cells of release 1.2 stay in the layout (1% of each region's cells, doc/spare_ta
 
 ## Status
 
-Release 1.3 is not signed off. Its release run (run release_1_3, runs/release_1_3.rst, a clean
-clone of 74e2030 with an empty build/) routed with no violation in 51 minutes at 11 threads
-(37.5 GB). Its first functional ECO round stopped inside OpenROAD's repair_design (ORD-2008): the
-round's slew branch had destroyed the tie cells of the 34 constant AXI outputs with their nets. The
-branch now keeps a tie whose net drives a port (59082d7), and the rounds, GDS and the whole
-sign-off run with `--record` followed. Sign-off gave **SIGNOFF FAIL**: 26 checks passed (slack 45
-of 45 with setup +9.7 ps at SS and hold +14.0 ps at FF in both modes, electrical, drc with 0
-violations, routing, lvs, crossings, equiv, gatesim 24 of 24, bench, mutants, ir, power), and rtl
-failed: the final netlist's comparison with the RTL left 249 registers differing and 2,662
-unmatched, while equiv proved the synthesized netlist equal to the RTL and gatesim passed every
-bench run on the final netlist. Its cause is not yet found. Every project check passed on the
-final database (idle-power after a bench fix, 813f6e7).
+Release 1.3 is signed off, on a database built at commit 16c71de. Its release run (run release_1_3b,
+runs/release_1_3b.rst) is a clean clone of 16c71de with an empty build/: `make final THREADS=8
+ROUTE_THREADS=11 ECO_THREADS=12`, then `make -j 2 signoff ... SIGNOFF_FLAGS=--record`, which gave
+**SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
+applicable), with every project check passing beside it. The `--release` run followed on the same
+database at 8abf751 (the record committed): **SIGNOFF PASS** with `--release`, 29 checks
+passed, record 22 of 22 (its figures equal the `--record` run's, but the bench's own
+simulation time). `.ci/run` on a clean clone of 8abf751, with an empty HOME and THREADS=4,
+passed 5 of 5 (07:02 to 07:31 UTC); later commits change documents and run records only.
+
+The first release run of release 1.3 (run release_1_3, at 74e2030) failed sign-off's rtl check
+alone: synthesis had merged the words of arrays, so their flops were named after merged words and
+the check, which pairs registers by name, paired them with the wrong RTL elements (runs/rtl_names.rst).
+Synthesis now maps each array to one register per word before any pass can merge words (e1dd8bd),
+and on run release_1_3b's final netlist the rtl check passes 7 of 7. The smaller cell area gave a
+smaller die (293.058 x 196.830 um, from 294.030 x 197.640 um), and the IR check's supply points
+were written again from its power grid (f4d8f65).
 
 On release 1.3's RTL and bench, `signoff run signoff/tnr.toml --only lock,design,bench,coverage,mutants`
-passes (run fn_all at fec7f62): 12 of 12 bench runs, 18 of 18 items, 3.533 samples a cycle with a
-resident latency of 24 cycles, coverage 3 of 3 items, and mutants 2 of 2 items with one survivor
-(30, proved equivalent by `make formal-mutants`). The four-state reset simulation passes on the RTL
-(make reset-xcheck needs no layout).
+passes (run fn_all at fec7f62, and again inside run release_1_3b's sign-off): 12 of 12 bench runs,
+18 of 18 items, 3.533 samples a cycle with a resident latency of 24 cycles, coverage 3 of 3 items,
+and mutants 2 of 2 items with one survivor (30, proved equivalent by `make formal-mutants`).
 
 Release 1.2 is signed off at commit c0eeead: both of its databases have SIGNOFF PASS from a
-`--record` and a `--release` run (runs/base_1_2d.rst, runs/eco_1_2d.rst). Its figures follow.
+`--record` and a `--release` run (runs/base_1_2d.rst, runs/eco_1_2d.rst). Its figures stand in the
+table beside release 1.3's.
 
 ## Targets and results
 
+Release 1.3's column holds run release_1_3b: the database built at 16c71de, its sign-off run with
+`--record` at 16c71de, its `--release` run at 8abf751 and the project checks run beside the `--record` run.
 Release 1.2's figures come from runs base_1_2d (ECO rounds at f785d9f on base_1_2's routed
 database) and eco_1_2d (the bypass ECO on it), with `--release` runs at c81780b. Power, IR drop and
-SRAM paths rest on typical-only SRAM views, so those figures are estimates. Release 1.3's column
-holds run release_1_3's sign-off run (--record, SIGNOFF FAIL on rtl) and project checks.
+SRAM paths rest on typical-only SRAM views, so those figures are estimates.
 
-| target | specification | release_1_3 (74e2030) | base_1_2d | eco_1_2d | source | state |
+| target | specification | release_1_3b (16c71de) | base_1_2d | eco_1_2d | source | state |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS with --record, then --release | SIGNOFF FAIL (--record): 26 passed, rtl failed | SIGNOFF PASS, 28 checks (--record); SIGNOFF PASS, 29 checks (--release, record 22 of 22) | SIGNOFF PASS, 29 checks (--record); SIGNOFF PASS, 30 checks (--release, record 22 of 22) | signoff run | met (release 1.2) |
-| setup, func, SS / TT / FF | >= 0; base >= +15.5 ps at SS | +9.7 / +123.8 / +186.9 ps | +19.6 / +153.2 / +213.3 ps | +20.5 / +154.3 / +213.6 ps | sign-off slack | met (release 1.2) |
-| hold, func, SS / TT / FF | >= 0; base >= +10 ps at FF | +34.6 / +21.0 / +14.0 ps | +30.0 / +19.6 / +14.0 ps | +30.1 / +19.7 / +10.4 ps | sign-off slack | met (release 1.2) |
-| hold, shift, SS / TT / FF | >= 0; base >= +10 ps at FF | +34.6 / +21.0 / +14.0 ps | +30.0 / +19.6 / +14.0 ps; removal +58.4 / +32.5 / +17.0 ps | +30.1 / +19.7 / +9.8 ps; removal +58.2 / +33.0 / +17.3 ps | sign-off slack | met (release 1.2) |
-| slew, capacitance | Liberty limits | no pin over (electrical 13 of 13) | no pin over (worst slew 301.8 of 320 ps at FF) | no pin over (worst slew 301.8 of 320 ps at FF) | sign-off electrical | met (release 1.2) |
-| power at full load | reported | 82.17 mW at TT (macros 43.29, clock 11.33, leakage 1.94 mW) | 82.16 mW at TT (macros 43.29, clock 11.38, leakage 1.94 mW) | 82.17 mW at TT (macros 43.29, clock 11.39, leakage 1.94 mW) | sign-off power | estimate (release 1.2) |
-| static IR drop | <= 3% per rail | worst rail 2.23% (15.6 mV) | VDD 2.01% (14.1 mV), VSS 2.24% (15.7 mV) | VDD 2.01% (14.1 mV), VSS 2.24% (15.7 mV) | sign-off ir | met, estimate (release 1.2) |
-| drc; lvs | no class beyond a stock block's; pass | 0 violations; 7 of 7 | 0 violations; 7 of 7 | 0 violations; 7 of 7 | sign-off drc, lvs | met (release 1.2) |
-| routing (router checker) | no marker | pass, 6 of 6 | 0 violations, 0 shorts, 0 opens | 0 violations, 0 shorts, 0 opens | sign-off routing | met (release 1.2) |
-| core_clk insertion, SS / FF | <= 350 ps | 315.2 / 210.0 ps | 314.6 / 197.5 ps | 314.7 / 197.6 ps | make clock-figures | met (release 1.2) |
-| core_clk skew, SS / FF; gate spread | <= 80 ps; <= 20 ps | 40.0 / 43.1 ps; 0.7 ps | 45.2 / 32.7 ps; 0.3 ps | 45.3 / 32.7 ps; 0.3 ps | make clock-figures | met (release 1.2) |
-| scan shift; reset four-state | every chain; no unknown | 8 of 8 chains; 12 outputs known | 8 of 8 chains; 12 outputs known | 8 of 8 chains; 12 outputs known | make scan-shift, reset-xcheck | met (release 1.2) |
-| utilization; SLVT share | 52% at floorplan; <= 35% | 55.0% routed; 1.1% | 55.0% routed; 1.1% | 55.0%; 1.1% | make utilization, slvt-share | met (release 1.2) |
-| idle power | <= 15% of full load | 6.71% (5.260 of 78.344 mW) | 6.71% (5.257 of 78.327 mW) | 6.71% (5.257 of 78.337 mW) | make idle-power | met (release 1.2) |
-| enable rule; hand-off views | <= 3 gates; view check | FC 2, BL 2, WB 2, RC 1; 22 of 22 | FC 2, BL 2, WB 1, RC 2; 22 of 22 | FC 2, BL 2, WB 1, RC 2; 22 of 22 | make enable-rule, view-check | met (release 1.2) |
-| spares | about 1%, each kept in place | 1,168 in 61 clusters, all unchanged | 1,120 in 56 clusters, all unchanged to the final database | 50 used (6 flops, 44 gates) | make spare-table (doc/spare_table.rst); eco/bypass_stage.tcl | met (release 1.2) |
-| frozen base layers; equiv | kept; pass | n/a; 6 of 6 (rtl: fail) | n/a; 6 of 6 | 4 of 4 (0 changes), no except; 6 of 6 | sign-off frozen, equiv | met (release 1.2) |
-| cells, die | <= 58,150 um2 | 104,304 cells; die 294.030 x 197.640 um (58,112 um2) | 104,257 cells, die 58,101 um2 | 104,257 cells, the same die | flow final report | met (release 1.2) |
-| sustained throughput, four 4K60 streams | >= 3.0 samples/cycle | 3.533 (fn_all) | | | signoff bench, workload run | met in RTL simulation |
-| bench, coverage, mutants | all pass; 90%; 26 of 30 and 14 of 20 | 12 of 12 runs; coverage pass; 1 survivor (30, proved) (fn_all) | | | signoff bench, coverage, mutants | met on RTL |
+| sign-off verdict | SIGNOFF PASS with --record, then --release | SIGNOFF PASS, 28 checks (--record); SIGNOFF PASS, 29 checks (--release, record 22 of 22) | SIGNOFF PASS, 28 checks (--record); SIGNOFF PASS, 29 checks (--release, record 22 of 22) | SIGNOFF PASS, 29 checks (--record); SIGNOFF PASS, 30 checks (--release, record 22 of 22) | signoff run | met |
+| setup, func, SS / TT / FF | >= 0; base >= +15.5 ps at SS | +18.6 / +160.9 / +221.3 ps | +19.6 / +153.2 / +213.3 ps | +20.5 / +154.3 / +213.6 ps | sign-off slack | met |
+| hold, func, SS / TT / FF | >= 0; base >= +10 ps at FF | +23.3 / +16.9 / +14.0 ps | +30.0 / +19.6 / +14.0 ps | +30.1 / +19.7 / +10.4 ps | sign-off slack | met |
+| hold, shift, SS / TT / FF | >= 0; base >= +10 ps at FF | +23.2 / +16.9 / +14.0 ps; removal +61.3 / +34.3 / +17.9 ps | +30.0 / +19.6 / +14.0 ps; removal +58.4 / +32.5 / +17.0 ps | +30.1 / +19.7 / +9.8 ps; removal +58.2 / +33.0 / +17.3 ps | sign-off slack | met |
+| slew, capacitance | Liberty limits | no pin over (worst slew 273.1 of 320 ps at SS) | no pin over (worst slew 301.8 of 320 ps at FF) | no pin over (worst slew 301.8 of 320 ps at FF) | sign-off electrical | met |
+| power at full load | reported | 81.52 mW at TT (macros 43.29, clock 11.20, leakage 1.94 mW) | 82.16 mW at TT (macros 43.29, clock 11.38, leakage 1.94 mW) | 82.17 mW at TT (macros 43.29, clock 11.39, leakage 1.94 mW) | sign-off power | estimate |
+| static IR drop | <= 3% per rail | VDD 2.20% (15.4 mV), VSS 2.25% (15.8 mV) | VDD 2.01% (14.1 mV), VSS 2.24% (15.7 mV) | VDD 2.01% (14.1 mV), VSS 2.24% (15.7 mV) | sign-off ir | met, estimate |
+| drc; lvs | no class beyond a stock block's; pass | 0 violations; 7 of 7 | 0 violations; 7 of 7 | 0 violations; 7 of 7 | sign-off drc, lvs | met |
+| routing (router checker) | no marker | 0 violations, 0 shorts, 0 opens | 0 violations, 0 shorts, 0 opens | 0 violations, 0 shorts, 0 opens | sign-off routing | met |
+| core_clk insertion, SS / FF | <= 350 ps | 329.0 / 211.0 ps | 314.6 / 197.5 ps | 314.7 / 197.6 ps | make clock-figures | met |
+| core_clk skew, SS / FF; gate spread | <= 80 ps; <= 20 ps | 51.6 / 41.8 ps; 0.5 ps | 45.2 / 32.7 ps; 0.3 ps | 45.3 / 32.7 ps; 0.3 ps | make clock-figures | met |
+| scan shift; reset four-state | every chain; no unknown | 8 of 8 chains; 12 outputs known | 8 of 8 chains; 12 outputs known | 8 of 8 chains; 12 outputs known | make scan-shift, reset-xcheck | met |
+| utilization; SLVT share | 52% at floorplan; <= 35% | 52.0% at floorplan, 55.0% routed; 1.2% | 55.0% routed; 1.1% | 55.0%; 1.1% | make utilization, slvt-share | met |
+| idle power | <= 15% of full load | 6.74% (5.235 of 77.641 mW) | 6.71% (5.257 of 78.327 mW) | 6.71% (5.257 of 78.337 mW) | make idle-power | met, estimate |
+| enable rule; hand-off views | <= 3 gates; view check | FC 2, BL 2, WB 2, RC 1; 22 of 22 | FC 2, BL 2, WB 1, RC 2; 22 of 22 | FC 2, BL 2, WB 1, RC 2; 22 of 22 | make enable-rule, view-check | met |
+| spares | about 1%, each kept in place | 1,088 in 54 clusters, all unchanged to the final database | 1,120 in 56 clusters, all unchanged to the final database | 50 used (6 flops, 44 gates) | make spare-table (doc/spare_table.rst); eco/bypass_stage.tcl | met |
+| frozen base layers; equiv; rtl | kept; pass; pass | n/a; 6 of 6; 7 of 7 | n/a; 6 of 6; 6 of 6 | 4 of 4 (0 changes), no except; 6 of 6 | sign-off frozen, equiv, rtl | met |
+| cells, die | <= 58,150 um2 | 102,490 cells; die 293.058 x 196.830 um (57,683 um2) | 104,257 cells, die 58,101 um2 | 104,257 cells, the same die | flow final report | met |
+| sustained throughput, four 4K60 streams | >= 3.0 samples/cycle | 3.533 (sign-off bench) | | | signoff bench, workload run | met in RTL simulation |
+| bench, coverage, mutants | all pass; 90%; 26 of 30 and 14 of 20 | 18 of 18 items; lines 99.6%, branches 99.6%; 29 of 30 and 20 of 20 (survivor 30, proved) | | | signoff bench, coverage, mutants | met on RTL |
 
 ## Tools
 
@@ -154,18 +161,9 @@ ECO database on release 1.2's base.
 
 ## Open items
 
-- Release 1.3 is not signed off: sign-off's rtl check fails on run release_1_3's final netlist
-  (249 registers differ, 2,662 unmatched, 15 axi_wstrb outputs unmatched) while equiv passes on
-  the synthesized netlist and gatesim on the final one; the cause is not found. Next: read the
-  check's points against the synthesized netlist, mend, and run the sign-off again, then
-  `--release`.
-- release_1_3's setup at SS is +9.7 ps in sign-off, under release 1.2's ECO room of +15.5 ps: the
-  second functional round read +18.7 ps before its route and +12.6 ps after.
-- The global-route check of release_1_3 read -22.7 ps on the path from pix_out_ready to the pixel
-  output's data flops, whose enable logic was placed 113 um from its pin; detailed route read
-  +10.0 ps, and the ECO rounds' setup margin is 18 ps.
-- u_axi_bridge.u_w_fifo.storage[7][3]/SI reads 431 ps of slew (limit 320) in the global-route check
-  of trial_1_3 and release_1_3 alike; the functional ECO round's slew repair mends such pins.
+- Sign-off's rtl check proves 14,960 of 15,008 registers of run release_1_3b's final netlist equal to
+  the RTL; the other 48 (the AR FIFO's words) rest on 64 random runs of 20,000 cycles, so that
+  part is not a full proof.
 - The testbench takes an AR or AW first seen up to three fab_clk edges after a core reset asserts,
   and checks RREADY and BREADY from the third edge; the interface specification allows the fourth.
   The bench is stricter than the specification there, and passes.
