@@ -511,8 +511,12 @@ typical-only views and are estimates.
        slot's next frame start (slot_stale in ring control), so blocks in flight leave with
        undefined data.
      - divergent (geometry_changes_under_traffic: one stream with the change after block k, four
-       streams with queued frames; afterwards a pass-through and a filtered frame of every
-       stream): pass on release 1.3.
+       streams with queued frames, and one stream with its write responses held across the
+       change; afterwards a pass-through and a filtered frame of every stream) and smoke_ring
+       (geometry_change_then_frame: GEOMETRY changed while idle, then FRAME with HAVE = 1 and no
+       VALID_CMD; the next frame is filtered against the old slot): pass on release 1.3. With
+       slot_stale held at 0, the held-response change and geometry_change_then_frame hang and
+       the other changes pass. Those two tests were not run on release 1.2's RTL.
    * - F7
      - The core reset reached fab-side AXI state as data through the asynchronous assertion of a
        reset synchronizer (draining, and the FIFO valids through their reset synchronizers), so it

@@ -236,8 +236,10 @@ high, so the next frame of the stream cannot hit an old line.
 
 After a GEOMETRY change, a validity check of a slot that has had no frame start since the change is
 answered as set, because its bits belong to the old granules. A line of such a slot can then be
-filled before its tile is written. Apart from a reference that VALID_CMD has marked, only blocks
-numbered before the change read such a slot, and the interface leaves their data undefined.
+filled before its tile is written. Apart from a reference that VALID_CMD has marked, such a slot is
+read by blocks numbered before the change, whose data the interface leaves undefined, and by the
+frame after a FRAME write with HAVE = 1, which is filtered against the slot's tiles as they lie in
+memory under the new geometry.
 
 Minimum frame size
 ------------------

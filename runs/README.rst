@@ -313,3 +313,7 @@ Records:
   sign-off with ``--record``: SIGNOFF PASS (28 checks, rtl 7 of 7 on the final netlist), every
   project check passed; sign-off with ``--release`` at 8abf751: SIGNOFF PASS (29 checks, record 22 of
   22). Its picture is the final layout, ``release_1_3b.png``.
+* ``slot_stale_tests.rst``: bench tests of ring control's stale-slot rule, on release 1.3's RTL:
+  geometry_change_then_frame (smoke_ring) and a GEOMETRY change with write responses held
+  (divergent) hang when slot_stale is held at 0 and pass on the RTL as built; a first try that held
+  ARREADY passed with the fault and was dropped. No layout: bench runs only.

@@ -272,6 +272,7 @@ module tnr_tb;
   tile_use ar_allowed[longint unsigned];
   int tile_owner[longint unsigned];
   bit resident[16];
+  bit slot_stale[16];                          // no frame start on the slot since GEOMETRY changed W or H
   longint tokens[4];
   longint ar_offer_cycle = 0;                  // fab cycle in which the AR on offer was first seen
   longint aw_offer_cycle = 0;
@@ -350,6 +351,8 @@ module tnr_tb;
   function automatic void model_reset();
     model_width = 240;
     model_height = 135;
+    for (int i = 0; i < 16; i++)
+      slot_stale[i] = 0;
     for (int s = 0; s < 4; s++) begin
       model_base[s] = longint'(s) << 32;
       model_shift[s] = 24;
@@ -839,6 +842,7 @@ module tnr_tb;
   // was accepted at mv. Reads are matched against the writer frame instead.
   function automatic void clear_slot_tiles(int s, int slot);
     resident[4 * s + slot] = 0;
+    slot_stale[4 * s + slot] = 0;
   endfunction
 
   // Bursts accepted before a core reset whose responses have not all been taken.
@@ -1106,7 +1110,10 @@ module tnr_tb;
       bench_error($sformatf("read of %010h, which is no reference tile of a pending block", address));
     else begin
       tile_use tile = ar_allowed[address];
-      if (!resident[4 * tile.stream + tile.slot] && !granule_written(tile))
+      int index = 4 * tile.stream + tile.slot;
+      // A slot written under an earlier GEOMETRY has its validity checks answered as set until its next frame
+      // start (Awash-TNR block specification, No write-back snoop), so its tiles may be read at any time.
+      if (!resident[index] && !slot_stale[index] && !granule_written(tile))
         bench_error($sformatf("read of %010h (stream %0d slot %0d) before its granule was complete", address,
                               tile.stream, tile.slot));
       stream_reads[tile.stream]++;
@@ -1452,6 +1459,9 @@ module tnr_tb;
         weight_ack_cycle[index] = core_cycle;
       end
     end else if (address == ADDR_GEOMETRY) begin
+      if (data[7:0] != model_width || data[23:16] != model_height)
+        for (int i = 0; i < 16; i++)
+          slot_stale[i] = 1;
       model_width = data[7:0];
       model_height = data[23:16];
     end else if (address == ADDR_VALID_CMD)
@@ -2048,6 +2058,8 @@ module tnr_tb;
     valid_cmd_over_cached_slot();
     geometry_change_idle(8, 3);
     geometry_change_idle(4, 6);
+    geometry_change_then_frame(8, 3);
+    geometry_change_then_frame(4, 6);
   endtask
 
   task automatic run_resident_4x();
@@ -2934,11 +2946,45 @@ module tnr_tb;
                             reference_blocks - references_before, width, height, 2 * width * height));
   endtask
 
+  // Frames 0 and 1 of streams 0 and 1 run at 4 x 3 blocks. With both streams idle, GEOMETRY changes to
+  // width x height, and FRAME[s] is then written with frame 1's F and HAVE = 1, with no VALID_CMD. The next frame
+  // reads slot 1, whose tiles and granule bits were written under the old geometry (Awash-TNR interface, Frame
+  // ring and Registers). Every block of it must leave filtered against that slot's memory at the tile addresses
+  // of the new geometry, and none may wait for a granule bit that the old geometry never set.
+  task automatic geometry_change_then_frame(int width, int height);
+    string what = $sformatf("hang in the frame after GEOMETRY changed to %0d x %0d and FRAME set HAVE", width,
+                            height);
+    longint references_before;
+    set_geometry(4, 3);
+    for (int s = 0; s < 2; s++) begin
+      set_stream(s, run_base(s), 15, 255);
+      set_frame(s, 'hFFFF, 0);
+    end
+    for (int frame = 0; frame < 2; frame++)
+      jobs.push_back(new_job(4'b0011, MV_RANDOM, 64, 0, 6));
+    gen_enable = 1;
+    wait_drain();
+
+    set_geometry(width, height);
+    for (int s = 0; s < 2; s++)
+      set_frame(s, 1, 1);
+    references_before = reference_blocks;
+    jobs.push_back(new_job(4'b0011, MV_RANDOM, 64, 0, 6));
+    gen_enable = 1;
+    wait_quiet(10000, what);
+    wait_drain();
+    $display("GEOMETRY %0d x %0d, then FRAME with HAVE = 1: %0d blocks filtered against the slot of the old geometry",
+             width, height, reference_blocks - references_before);
+    if (reference_blocks - references_before != 2 * width * height)
+      bench_error($sformatf("%0d blocks filtered in the frame after GEOMETRY %0d x %0d and FRAME, expected %0d",
+                            reference_blocks - references_before, width, height, 2 * width * height));
+  endtask
+
   // Data is undefined from a change of GEOMETRY under traffic until every block in flight has left, so those
   // blocks are only counted and the port is held to the AXI4 rules alone. The queued frames are made at once,
   // with the blocks a frame had before the change, and sent after it. Write-backs can follow the last output
   // beat, so the window closes only after 300 core cycles without a new burst.
-  task automatic geometry_change_busy(int width, int height);
+  task automatic geometry_change_busy(int width, int height, bit release_responses = 0);
     string what = $sformatf("hang after GEOMETRY changed to %0d x %0d under traffic", width, height);
     int in_flight = score_queue.size();
     longint start_cycle = core_cycle;
@@ -2955,6 +3001,8 @@ module tnr_tb;
     foreach (pix_queue[i])
       pix_queue[i].count_only = 1;
     set_geometry(width, height);
+    if (release_responses)
+      b_hold = 0;
     do begin
       wait_quiet(10000, what);
       bursts_seen = reads_issued + writes_issued;
@@ -3014,6 +3062,42 @@ module tnr_tb;
     geometry_change_busy(4, rng.range(4, 6));
   endtask
 
+  // Stream 0 runs frames 0 and 1 at 4 x 3 with every write response held, so no granule of frame 0 completes and
+  // the misses of the first blocks of frame 1, which reads frame 0, wait on their granule bits. GEOMETRY then
+  // changes to 8 x 3 and the responses are let through. The blocks of frame 0 that are packed after the change find
+  // their granules at the new width, so a miss of block row 1 of frame 1, looked up before it, waits on a bit that
+  // nothing sets unless its check is answered as set.
+  task automatic geometry_change_responses_held();
+    int accepted = 0;
+    int steady = 0;
+    int second_frame = 0;
+    block_record frame_blocks[$];
+    set_geometry(4, 3);
+    set_stream(0, run_base(0), 15, 255);
+    set_frame(0, 'hFFFF, 0);
+    b_hold = 1;
+    for (int frame = 0; frame < 2; frame++)
+      for (int index = 0; index < 12; index++)
+        frame_blocks.push_back(make_block(0, index == 0, rng.range(-64, 64), rng.range(-64, 64), 6));
+    while (steady < 500) begin
+      int count = 0;
+      @(posedge core_clk);
+      foreach (frame_blocks[i])
+        count += frame_blocks[i].accepted;
+      steady = count == accepted ? steady + 1 : 0;
+      accepted = count;
+    end
+    foreach (frame_blocks[i])
+      if (frame_blocks[i].accepted && i >= 12)
+        second_frame++;
+    $display("write responses held: %0d blocks accepted, %0d of them of frame 1", accepted, second_frame);
+    // Prefetch's descriptor queue holds eight blocks that ring control has not numbered yet, so more than eight
+    // of frame 1 means that some of them were numbered and looked up before the change.
+    if (second_frame <= 8)
+      bench_fatal("bench sequencing: too few blocks of frame 1 accepted while the write responses were held");
+    geometry_change_busy(8, 3, 1);
+  endtask
+
   // The block must go on after the changes: a frame of every stream passes through and the next one is filtered.
   task automatic geometry_changes_under_traffic();
     longint references_before;
@@ -3021,6 +3105,7 @@ module tnr_tb;
     geometry_change_in_frame(rng.range(4, 7));
     geometry_change_in_frame(rng.range(8, 11));
     geometry_change_four_streams();
+    geometry_change_responses_held();
 
     // traffic after
     set_geometry(4, 3);

@@ -29,8 +29,13 @@ that fails on release 1.2's RTL:
 | a read overlapping a core reset returned 0 | ring control's read data is reset by the register reset alone | geometry_read_cut (reg_reset) |
 | a software reference written into a slot whose tiles were cached was not read after VALID_CMD | VALID_CMD drops the stream's cached lines of its slot | valid_cmd_over_cached_slot (smoke_ring) |
 | a GEOMETRY change while all streams were idle, then a frame start without a FRAME write, hung the block | a GEOMETRY write that changes W or H clears HAVE and use_ref for every stream (the next frame passes through) | geometry_change_idle (smoke_ring) |
-| a GEOMETRY change while streams were busy hung the block | every validity check of a slot written before the change is answered as set until that slot's next frame start | geometry_changes_under_traffic (divergent) |
+| a GEOMETRY change while streams were busy hung the block | every validity check of a slot written before the change is answered as set until that slot's next frame start | geometry_changes_under_traffic (divergent), geometry_change_then_frame (smoke_ring) |
 | the core reset reached fab-side AXI state as data through the asynchronous assertion of a reset synchronizer (found by reading the RTL) | each side of the bridge sees the other side's reset as a level through a two-flop synchronizer, and the sign-off crossing scheme for resets lists only the three reset ports | core_reset_under_axi_load (core_reset) |
+
+geometry_change_then_frame, and the change with write responses held that ends
+geometry_changes_under_traffic, were added after release 1.3's sign-off. They hang when ring
+control's slot_stale register is held at 0, a fault that every earlier test passed
+(runs/slot_stale_tests.rst). They were not run on release 1.2's RTL.
 
 The interface specification states the outcomes that these mends define (Awash-TNR interface, Core
 reset alone, Register reset alone, Frame ring, Registers) and corrects eleven further statements.
@@ -65,6 +70,12 @@ On release 1.3's RTL and bench, `signoff run signoff/tnr.toml --only lock,design
 passes (run fn_all at fec7f62, and again inside run release_1_3b's sign-off): 12 of 12 bench runs,
 18 of 18 items, 3.533 samples a cycle with a resident latency of 24 cycles, coverage 3 of 3 items,
 and mutants 2 of 2 items with one survivor (30, proved equivalent by `make formal-mutants`).
+
+The bench tests of the stale-slot rule came after that run. With them, `make ci-function`
+(`signoff run signoff/tnr.toml --only lock,design,bench,coverage,mutants`) passes on release 1.3's
+RTL (run slot_stale_tests): 12 of 12 bench runs, 18 of 18 items, coverage lines 99.6% and
+branches 99.6%, and mutants 29 of 30 and 20 of 20, with survivor 30 as before. Gate-level
+simulation of the netlists has not run with them.
 
 Release 1.2 is signed off at commit c0eeead: both of its databases have SIGNOFF PASS from a
 `--record` and a `--release` run (runs/base_1_2d.rst, runs/eco_1_2d.rst). Its figures stand in the
