@@ -12,7 +12,7 @@ With the reset condition of ``slot_stale`` in ring_control inverted (``if (!(!rs
 register is cleared in every cycle out of reset, so no validity check is answered as set after a
 GEOMETRY change. At 8704da2 the bench passed with this fault in every run.
 
-We read fetch_engine and write_back to find which cases depend on the rule. A miss takes its
+fetch_engine and write_back show which cases depend on the rule. A miss takes its
 granule index when it enters the miss table, with W as it is then, and write-back takes each
 block's granule when the block's first beat is packed. The rule therefore matters only in two
 cases:
@@ -80,6 +80,16 @@ check below, which ran beside the layout flow. Both are within the 40 s that sig
 items), coverage (lines 1,821 of 1,828, 99.6%, branches 703 of 706, 99.6%) and mutants (29 of 30
 caught, 20 of 20 in control logic, survivor 30 in prefetch as before). The mutant check draws its
 own faults, and the inverted slot_stale reset is not among them.
+
+The fault was put in again on a second machine, in a scratch worktree of 66c7b71, and
+``signoff run signoff/tnr.toml --only bench -j 4`` failed smoke_ring and divergent with the same
+two messages as above (bench 16 of 18 items passed).
+
+``.ci/run`` on a clean clone of 66c7b71, with an empty HOME and THREADS=4 (01:17 to 01:50 UTC),
+passed 5 of 5 steps: function checks (lock not applicable, as the clone has no lock beside it;
+design 14 of 14, bench 18 of 18, coverage 3 of 3, mutants 2 of 2), the flow to global placement,
+the floorplan and scan targets, the floorplan check's failure on a bad input, and sign-off's early
+checks on the placed database (placement, exceptions, constrained, sdc).
 
 Not checked
 ===========

@@ -56,7 +56,8 @@ applicable), with every project check passing beside it. The `--release` run fol
 database at 8abf751 (the record committed): **SIGNOFF PASS** with `--release`, 29 checks
 passed, record 22 of 22 (its figures equal the `--record` run's, but the bench's own
 simulation time). `.ci/run` on a clean clone of 8abf751, with an empty HOME and THREADS=4,
-passed 5 of 5 (07:02 to 07:31 UTC); later commits change documents and run records only.
+passed 5 of 5 (07:02 to 07:31 UTC). The later bench tests of the stale-slot rule are covered by
+the `.ci/run` below.
 
 The first release run of release 1.3 (run release_1_3, at 74e2030) failed sign-off's rtl check
 alone: synthesis had merged the words of arrays, so their flops were named after merged words and
@@ -74,8 +75,10 @@ and mutants 2 of 2 items with one survivor (30, proved equivalent by `make forma
 The bench tests of the stale-slot rule came after that run. With them, `make ci-function`
 (`signoff run signoff/tnr.toml --only lock,design,bench,coverage,mutants`) passes on release 1.3's
 RTL (run slot_stale_tests): 12 of 12 bench runs, 18 of 18 items, coverage lines 99.6% and
-branches 99.6%, and mutants 29 of 30 and 20 of 20, with survivor 30 as before. Gate-level
-simulation of the netlists has not run with them.
+branches 99.6%, and mutants 29 of 30 and 20 of 20, with survivor 30 as before. `.ci/run` on a
+clean clone of 66c7b71 (the commit that adds the tests), with an empty HOME and THREADS=4, passed
+5 of 5 (lock not applicable in the clone, as there is no lock beside it). Gate-level simulation of
+the netlists has not run with them.
 
 Release 1.2 is signed off at commit c0eeead: both of its databases have SIGNOFF PASS from a
 `--record` and a `--release` run (runs/base_1_2d.rst, runs/eco_1_2d.rst). Its figures stand in the
